@@ -1,0 +1,42 @@
+# Readout engine top, with the placed partitions as hardened blocks
+include = "signoff/readout_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/readout_top/synth/synth.v"
+def = "build/readout_top/final/final.def"
+gds = "build/readout_top/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/readout_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/readout_top.shift.sdc"]
+
+[[macro]]
+name = "bank_slice"
+lef = "build/bank_slice/views/bank_slice.lef"
+gds = "build/bank_slice/final/final.gds"
+lib = { slow = "build/bank_slice/views/bank_slice_slow.lib", fast = "build/bank_slice/views/bank_slice_fast.lib", typical = "build/bank_slice/views/bank_slice_typical.lib" }
+
+[[macro]]
+name = "formatter"
+lef = "build/formatter/views/formatter.lef"
+gds = "build/formatter/final/final.gds"
+lib = { slow = "build/formatter/views/formatter_slow.lib", fast = "build/formatter/views/formatter_fast.lib", typical = "build/formatter/views/formatter_typical.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The kit ships only an empty stub for this SRAM, so we give our own model.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
