@@ -7,6 +7,14 @@ order over all four channels or from one channel per pass. It runs on
 ``core_clk`` at 937.5 MHz, with the register block on ``cfg_clk``, which is
 ``core_clk`` divided by two outside the block.
 
+The acquisition writer stores each segment (64 B to 64 KB) in one channel
+and appends a 128-bit descriptor for it to that channel's index. For each
+channel we fetch the index, put the descriptors back into timestamp order
+in a small window, read the segments in an order that suits the DRAM, and
+restore their order in a return buffer. The formatter then merges the four
+channels by timestamp, puts an 8-byte header in front of each segment and
+packs the bytes into full 32-byte beats.
+
 The block has three levels. ``readout_top`` holds the register block, the
 pass control, every port stage and the data spine. It instantiates four
 ``bank_slice`` partitions (``u_bank0`` to ``u_bank3``, one per channel) and
@@ -14,6 +22,29 @@ one ``formatter`` (``u_formatter``). The ports, registers and the order of
 events that meet on one resource are given in the interface description.
 This document fixes the behaviour behind them and the contracts between
 the levels.
+
+The data flows from south to north, and the commands from the register
+block reach every partition through ``readout_ctrl``:
+
+::
+
+    mem0_ to mem3_ ports, south edge
+        |
+    AR and R port stages (top)
+        |
+    bank_slice x4: desc_fetch, sort_window, read_planner,
+                   read_scheduler, return_buffer, slice_out
+        |                                          ^
+        | announcements, line tokens, lines        | takes, credits
+        v                                          |
+    spine stages (top), one each way, lines merged with an OR
+        |                                          ^
+        v                                          |
+    formatter: merge, header, pack, staging, stream_out
+        |
+    dma_ port stage (top), then the dma_ port, north edge
+
+    reg_ port -> reg_block (cfg_clk) -> readout_ctrl (core_clk) -> ctl_*, sts_*
 
 .. note::
 
@@ -52,6 +83,10 @@ DRAM address map
 Column bits [10:0], bank [14:11], row [31:15]. A page is 2 KB. Every data
 read stays inside one page, so each read opens exactly one row.
 
+For example, address ``0x00A3_5840`` is column ``0x040`` of bank 11 in row
+``0x146``. A 512 B read from there ends at ``0x00A3_5A3F``, in the same
+page. Addresses are computed modulo 2^32, for segment data and index alike.
+
 Output stream
 ~~~~~~~~~~~~~
 
@@ -79,7 +114,8 @@ The first segment of a pass always carries ``first`` and ``full_ts`` with
 ``delta`` zero. A later segment carries ``full_ts`` with ``delta`` zero when
 its delta is 2^32 or more. Otherwise the delta field holds the difference
 and no timestamp lane follows. ``prev_error`` of the first segment of a
-pass is zero.
+pass is zero. Because each slice releases its segments in timestamp order
+and the merge always takes the smallest head, the delta cannot be negative.
 
 Every beat has ``tkeep`` all ones except the last beat of a pass, which
 carries ``tlast``. That beat holds the lanes left over after the last full
@@ -90,6 +126,24 @@ the lanes of the ``tlast`` beat follow from the byte count alone.
 
 The read error of the last segment of a pass has no later header to carry
 it. It is reported in the status bit ``last_error``.
+
+As an example, take a pass that sends a 64 B segment from channel 0 with
+timestamp 1,000 and then a 96 B segment from channel 1 with timestamp
+1,500. The stream carries 23 lanes:
+
+====== ========================== ===========================================
+lanes  value                      content
+====== ========================== ===========================================
+0      ``0x0000_0000_0030_0040``  header: first, full_ts, channel 0, len 64
+1      ``0x0000_0000_0000_03E8``  full timestamp 1,000
+2-9                               the 64 bytes of the first segment
+10     ``0x0000_01F4_0002_0060``  header: delta 500, channel 1, len 96
+11-22                             the 96 bytes of the second segment
+====== ========================== ===========================================
+
+That makes five full beats and a ``tlast`` beat with lanes 20 to 22 and
+``tkeep`` ``0x00FF_FFFF``. ``PASS_SEGMENTS`` reads 2 and ``PASS_BYTES_LO``
+reads 160 afterwards.
 
 Order of segments
 ~~~~~~~~~~~~~~~~~
@@ -102,15 +156,56 @@ A single-channel pass sends that channel's segments alone.
 Bank slice
 ----------
 
+A bank slice serves one channel. Its units form a pipeline from the index
+to the return buffer, and the lines leave it only on credits from the
+formatter.
+
+================== ===========================================================
+unit               job
+================== ===========================================================
+``desc_fetch``     reads the channel's index on read ID 16, checks each
+                   descriptor and writes the good ones into the descriptor
+                   FIFO (one 256x128 SRAM)
+``sort_window``    keeps ``SORT_DEPTH`` descriptors in timestamp order and
+                   releases the oldest, or drops a descriptor that arrives
+                   too late
+``read_planner``   turns released segments into reads of whole lines,
+                   coalescing neighbours, and reserves their lines in the
+                   return buffer
+``read_scheduler`` holds 16 reads and issues one a cycle, open row first,
+                   else the oldest
+``return_buffer``  pairs the returned beats into 32-byte lines in two
+                   256x128 SRAMs and drains them in order
+``slice_out``      announces released segments to the formatter and sends
+                   lines against its credits
+================== ===========================================================
+
+Read addresses leave through one output flop, shared by ``desc_fetch`` and
+``read_scheduler`` with descriptor reads first, towards the top's AR stage.
+Read data comes from the top's R port flop straight into the slice's R skid
+(8 beats). Beats with ID 16 go to ``desc_fetch``, all others to the return
+buffer. A released segment goes to the planner and to ``slice_out`` in the
+same cycle, so the formatter learns of a segment long before its data
+arrives. ``slice_out`` keeps the released segments that have not been
+taken in a small queue (eight entries) behind the announcement register,
+and the window releases only while the queue has room. At 512 B segments
+that lets the planner run about 4 KB ahead of the stream, far more than a
+read's latency.
+
 Descriptor fetch
 ~~~~~~~~~~~~~~~~
 
 At start, ``desc_fetch`` reads ``count`` descriptors from ``base`` on read ID
 16, in bursts of up to 16 beats (256 B). ``base`` must be a multiple of 256;
-its low eight bits are ignored. A burst is issued only while the descriptor
-FIFO (the descriptor SRAM, 256 entries) has room for all of it, counting the
-bursts already in flight. Descriptor reads share the AR port with data
-reads and take priority over them.
+its low eight bits are ignored. The last burst is shorter when ``count`` is
+not a multiple of 16. A burst is issued only while the descriptor FIFO (the
+descriptor SRAM, 256 entries) has room for all of it. One descriptor burst
+is outstanding at a time, which keeps a port within 17 outstanding
+reads (the interface description, Memory read ports). Descriptor
+reads share the AR port with data reads and take priority over them.
+
+The malformed check is made on each beat as it arrives, before the FIFO
+write. A malformed descriptor does not reach the window.
 
 Sort window (drop rule)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -131,6 +226,18 @@ hardware may take several cycles per descriptor, and the release can be
 held by the planner, but the sequence of released and dropped descriptors
 is always the model's.
 
+Every entry compares its key with the incoming timestamp in the same
+cycle, and the insertion point follows from those compare bits, so finding
+it takes one cycle at any depth.
+
+For example, with ``SORT_DEPTH`` 16, an index with timestamps 100 to 116 in
+order fills the window with 100 to 115. The seventeenth descriptor releases
+100 and is inserted. If the next descriptor has timestamp 100, it first
+releases 101, because the window is full, and is then dropped, since 100 is
+below the last released timestamp. Note that the release comes before the
+check, so a descriptor can be dropped by an entry that was still in the
+window when it arrived.
+
 Read planning and scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -143,6 +250,10 @@ reserves its lines in the return buffer in order (256 lines, used as a
 ring) and takes read ID ``n`` from 0 to 15 in round-robin order; an ID is
 reused only after the last beat of its earlier read has been written.
 
+Since segments start on a line and coalescing only joins a segment that
+starts on the next line, every line belongs to one segment. The unused end
+of a segment's last line is read and drained but not sent.
+
 The scheduler holds up to 16 reads that have not been issued. Each cycle it
 issues the oldest read whose bank has the row open that the read needs,
 else the oldest read. A bank's open row is the row of the last read issued
@@ -152,6 +263,16 @@ is a bypass event: it pulses ``bypass`` and is counted.
 
 Every read has ``arlen`` = 2 x lines - 1 (beats of 16 B), so every burst has
 an even number of beats.
+
+The pick must complete in one cycle, because the controller can take a
+command every cycle. To fit, each queue entry keeps a registered row-hit
+bit, set at insertion from the bank's open row. A pairwise same-bank and
+same-row matrix is written when a read is inserted, and on each issue the
+bits of the reads that share the issued read's bank are updated from it. The
+pick is then an age-matrix select over registered bits. The force-oldest
+select comes straight from the ``strict_age`` flop, and the bypass event is
+registered before it is counted. Both are kept as flops for the B1 stepping
+(integration notes, B1 stepping).
 
 Return buffer
 ~~~~~~~~~~~~~
@@ -163,6 +284,12 @@ interleaved between IDs). The skid pairs the two beats of a line and writes
 both SRAMs in one cycle. A line whose beat returned with an error response
 is marked in error. Lines drain strictly in order, one per credit.
 
+The R skid holds 8 beats and lowers ``mem_rready`` while 4 are still free.
+A drain reads both SRAMs and has priority over a write, so a line costs one
+write cycle and one drain cycle. While a slice streams a segment it
+drains every cycle and its channel waits. While it only refills, a line is
+written every second cycle at the channel's 16 B a cycle.
+
 Slice output *(contract)*
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -171,9 +298,9 @@ taken yet: ``ann_valid``, ``ann_ts``, ``ann_len``. ``ann_tag`` toggles each
 time the slice's outputs first show the state after a take (the next
 segment, no segment yet, or the end mark), and only then. The formatter
 pulses ``ann_take`` once for the segment it takes, then ignores the slice's
-announcement until ``ann_tag`` has changed. ``ann_end`` is high while ``ann_valid`` is low and
-the slice will present no further segment in this pass (its window is
-exhausted and every released segment has been taken).
+announcement until ``ann_tag`` has changed. ``ann_end`` is high while
+``ann_valid`` is low and the slice will present no further segment in this
+pass (its window is exhausted and every released segment has been taken).
 
 ``line_avail`` pulses once for each line that becomes available, in drain
 order: a line is available when it and every line before it in the ring are
@@ -187,6 +314,162 @@ has priority over any write, and the SRAM output is registered in the
 slice's output flop. ``line_data`` and ``line_error`` are zero while
 ``line_valid`` is low, so that the top can merge the four slices with an
 OR. Lane ``k`` of ``line_data`` is bytes ``8k`` to ``8k+7`` of the line.
+
+Formatter
+---------
+
+The formatter turns the four slices' line streams into the output stream.
+
+================ =============================================================
+unit             job
+================ =============================================================
+``merge``        keeps each slice's announced head, picks the next segment,
+                 issues the credits and tags each arriving line with its
+                 segment and position
+``header``       forms the header lane and the optional timestamp lane
+``pack``         shifts lanes into place and assembles full beats
+``staging``      a 128-beat FIFO in two 64x256 SRAMs
+``stream_out``   drives the stream towards the top's ``dma_`` stage and marks
+                 the last beat of a pass
+================ =============================================================
+
+A line enters at the input flop, gets its segment and position in the
+merge stage, then its header lanes and lane shift in the next stage, and
+is written into staging as part of a beat. The path is given edge by edge
+under Throughput and latency.
+
+Merge and credits *(contract)*
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge takes the segment whose announcement has the smallest timestamp
+(channel order on ties) among the participating slices. It waits while a
+participating slice has neither a valid announcement nor ``ann_end``. In a
+single-channel pass only ``ctl_channel`` participates. When every
+participating slice shows ``ann_end``, the pass is complete.
+
+Credits are issued one per cycle at most, over all slices together. A
+credit for slice *s* is issued only while the formatter holds an unspent
+``line_avail`` token from *s*, and only for the lines of the segment on the
+stream, so lines always arrive in stream order. A line arrives at the
+formatter's input flop exactly ``CREDIT_LATENCY`` (6) edges after its credit
+left the formatter's output flop, so the formatter knows which segment and
+line every arriving beat belongs to. The credits of the next segment may
+follow the current segment's last credit in the next cycle, which keeps the
+stream gap-free without any ready signal on the spine.
+
+Staging space is counted in lanes. A credit is issued only when at least
+four lanes are free, and the header lane (and timestamp lane) of a segment
+is charged against the same space when its first credit is issued.
+
+Picking ahead
+~~~~~~~~~~~~~
+
+The merge picks the next segment, and pulses its ``ann_take``, while the
+current segment's credits are still going out, so that the first credit of
+the next segment can follow the last of the current one. From a take to the
+refreshed announcement at the merge there are about six edges (output
+flop, spine, slice input flop, the slice's announcement flops, spine,
+formatter input flop). A segment of 512 B has 16 credits, which leaves
+room for that loop.
+
+Header and pack
+~~~~~~~~~~~~~~~
+
+``header`` keeps the timestamp of the previous segment and whether any of
+its lines arrived with ``line_error``. It forms the header of the next
+segment from these, as given under Output stream, when that segment's first
+line arrives. ``pack`` holds up to three lanes left from the previous beat,
+shifts the new lanes behind them by whole lanes, and passes on each beat as
+soon as its four lanes are complete. Lengths are multiples of 8 bytes and
+segments start on a line, so no byte shifting is needed.
+
+Staging
+~~~~~~~
+
+Two single-port 64x256 SRAMs form a 128-beat FIFO, even beats in one and
+odd beats in the other, with a two-entry register FIFO on each side.
+
+The space count covers everything from the credit to the stream: 512 lanes
+of staging and the register FIFOs, less one beat kept for the ``tlast``
+beat, so 508 lanes are counted. A lane is charged when its credit (or its
+segment's first credit, for header lanes) is issued and freed when its beat
+leaves towards the top. Every credit needs six free lanes, enough for its
+own four lanes and a header and a timestamp lane.
+
+The SRAM pair takes one write a cycle while it gives one read. At full
+output rate the input brings more lanes than that, one extra lane for each
+segment, and free space alone would not hold it back because the FIFO does
+not fill while the output keeps up. Credits are therefore also paced by a
+lane bucket that refills by four lanes a cycle, the output rate, and holds
+at most nine. A credit takes its four lanes from the bucket, and a
+segment's first credit also takes its header lanes. With 512 B segments
+the merge skips one credit cycle about every four segments, and the output
+still sends a beat every cycle. Writes into staging always go ahead, one
+or two beats a cycle, and pack's two beat registers serve as the
+write-side stage.
+
+The credit loop needs about a dozen beats of staging at full rate. The rest
+lets the output run on while the merge waits for an announcement or a slice
+for its refill, and absorbs ``dma_tready`` stalls without stopping lines
+already credited.
+
+Stream output
+~~~~~~~~~~~~~
+
+``stream_out`` sends one beat a cycle towards the top's ``dma_`` stage while
+its registered copy of that stage's may-send flag is high. It sets ``tkeep``
+and ``tlast`` on the last beat of a pass, which it sends once the merge has
+found the pass complete (or the abort sequence has ended it) and every
+lane of the pass has been packed.
+
+Top
+---
+
+================= ============================================================
+unit              job
+================= ============================================================
+``reg_block``     the AXI4-Lite registers on ``cfg_clk``, the interrupt and
+                  the start and abort commands
+``readout_ctrl``  pass control on ``core_clk``: start, abort, end of pass,
+                  status and the counters
+port stages       one stage next to each port's pins: AR and R for each
+                  memory port, ``dma_`` for the stream, and the register port
+spine stages      one register stage each way between the partitions, in
+                  the channel between the rows
+reset pipes       two pipe flops for each reset and the top's stage of the
+                  registered reset tree
+================= ============================================================
+
+Register block
+~~~~~~~~~~~~~~
+
+``reg_block`` takes one write and one read at a time. A write is performed
+on the ``cfg_clk`` edge after both its address and data have been taken.
+A write of ``CONTROL`` with ``start`` or ``abort`` set updates the
+configuration fields and launches a one-cycle command pulse to
+``readout_ctrl`` on the same edge, so the fields written with ``start``
+apply to the pass it starts. The read data register keeps a flop for every
+bit, reserved bits included. ``reg_irq`` comes from a flop.
+
+``reg_block`` reads the counters and the ``STATUS`` bits from
+``readout_ctrl`` over the timed synchronous path. The ``STATUS`` bits are
+pass state on ``core_clk``, like the counters, and ``readout_ctrl`` clears
+them when it takes a start. The done and read-error events are held for two
+``core_clk`` cycles, so that one ``cfg_clk`` edge samples each, and set
+``IRQ_STATUS``, which is a register of ``reg_block``.
+
+Pass control
+~~~~~~~~~~~~
+
+Start (ignored while busy) copies the configuration, clears the windows,
+FIFOs, counters, heads and the last released timestamp, and starts the
+participating slices. In a single-channel pass the other slices stay idle.
+All counters, the pass counts included, sit on ``core_clk`` in
+``readout_ctrl``, because drops and segments can come in consecutive cycles.
+
+When the pass ends (see Links between the top and the partitions),
+``last_error`` takes the error of the last segment sent. Abort is described
+under Special cases.
 
 Links between the top and the partitions *(contract)*
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,40 +509,199 @@ after that stage. Pass control (``ctl_*``) and status (``sts_*``) pass
 through registers in the top as well. The pass ends, ``busy`` falls and
 ``done`` is set when the ``tlast`` beat is accepted at the ``dma_`` port.
 
-Formatter
----------
+Port stages
+~~~~~~~~~~~
 
-Merge and credits *(contract)*
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Each memory port has an AR stage of four entries and an R port flop, the
+stream has the ``dma_`` stage of eight entries, and the register port has a
+stage for each AXI4-Lite channel. The top turns ``rresp`` into the slice's
+one-bit ``mem_rerror`` and widens the slice's 5-bit ``mem_arlen`` to the
+port's 8 bits. The handshake flops of these stages are the first to see a
+reset (see Resets).
 
-The merge takes the segment whose announcement has the smallest timestamp
-(channel order on ties) among the participating slices. It waits while a
-participating slice has neither a valid announcement nor ``ann_end``. In a
-single-channel pass only ``ctl_channel`` participates. When every
-participating slice shows ``ann_end``, the pass is complete.
+Throughput and latency
+----------------------
 
-Credits are issued one per cycle at most, over all slices together. A
-credit for slice *s* is issued only while the formatter holds an unspent
-``line_avail`` token from *s*, and only for the lines of the segment on the
-stream, so lines always arrive in stream order. A line arrives at the
-formatter's input flop exactly ``CREDIT_LATENCY`` (6) edges after its credit
-left the formatter's output flop, so the formatter knows which segment and
-line every arriving beat belongs to. The credits of the next segment may
-follow the current segment's last credit in the next cycle, which keeps the
-stream gap-free without any ready signal on the spine.
+The output needs 32 B a cycle (30 GB/s). Each controller gives 16 B a
+cycle, so the four channels together can give twice the output, and in a
+merged pass each slice supplies a quarter of the output on average.
 
-Staging space is counted in lanes. A credit is issued only when at least
-four lanes are free, and the header lane (and timestamp lane) of a segment
-is charged against the same space when its first credit is issued.
+A slice streams a segment at 32 B a cycle from its return buffer,
+one line per cycle. That drain uses both return-buffer SRAMs every cycle,
+so the slice cannot write during that segment and refills during the
+other three slices' segments instead. Take segments of equal size *S* sent
+round-robin over the four channels. Each segment occupies (*S* + 8) / 32
+cycles of the stream, header lane included. The refill window of a slice is
+then 3 (*S* + 8) / 32 cycles, while its next segment takes *S* / 16 cycles
+of its channel. For 512 B that is 48.75 cycles against 32, and for 8 KB
+768.75 against 512, so the channel needs two thirds of its rate and the
+rest covers refresh and row changes. A segment must fit in the 8 KB return
+buffer before its turn begins, because its drain blocks all writes, and
+that sets the upper end of the range.
 
-Staging
-~~~~~~~
+Three costs that come with every segment set the lower end at 512 B:
 
-Two single-port 64x256 SRAMs form a 128-beat FIFO, even beats in one and
-odd beats in the other, with a two-entry register FIFO on each side.
+- The merge needs about six cycles after a take to see the taken slice's
+  next announcement (see Picking ahead), and a segment must last longer
+  than that on the stream. At 512 B it lasts 16 credits.
+- A 512 B read is 32 beats within one row, so the row activation and the
+  controller's command costs stay hidden behind the data. Small reads
+  spread the same bytes over many rows.
+- The header adds 8 B to every segment, 1.6% of the stream at 512 B and
+  11% at 64 B.
 
-Top
----
+The header lane is an output beat like any other. For a segment of *S*
+bytes the stream carries *S*/8 + 1 lanes, while the credits bring *S*/32
+lines of four lanes. With credits one a cycle, the input would run one
+lane per segment ahead of the output. The header lanes are charged against
+staging space, and the write-side count under Staging makes the merge skip
+one credit cycle in every 65 lanes at 512 B. The output runs at one beat a
+cycle, of which segment data is 32 x 512 / 520 = 31.5 B.
+
+The figure holds when each round of four segments (one per channel, in
+stream order) has one size, even if the size changes from round to round.
+With sizes drawn independently for every segment, a slice can meet an 8 KB
+segment right after its previous 8 KB segment with only three 512 B segments
+in between. It then has 49 cycles to refill 8 KB and the stream waits. The
+workload run therefore uses rounds of one size.
+
+Beyond 8 KB, a segment's first 8 KB comes from the buffer at one line a
+cycle, and each later line costs one write cycle and one drain cycle, which
+is the channel's 16 B a cycle. A segment of *S* bytes then takes
+256 + 2 (*S*/32 - 256) = *S*/16 - 256 cycles for *S*/32 + 0.25 beats:
+
+========= ============ ============ ============
+segment   beats        cycles       utilization
+========= ============ ============ ============
+8 KB      256.25       256          100%
+16 KB     512.25       768          66.7%
+32 KB     1,024.25     1,792        57.2%
+64 KB     2,048.25     3,840        53.3%
+========= ============ ============ ============
+
+The single-port SRAMs set this bound as much as the channel does. A line
+written during the segment's turn costs a write cycle as well as its drain
+cycle, so a faster channel would not help. No ordering scheme avoids this
+with the stated memories, so we state the bound, about 53% for a run of 64
+KB segments, and the bench measures both ranges. A single-channel pass has
+no other slices to overlap with, so it runs near 50% for any size.
+
+A return-buffer head beat reaches the ``dma_tdata`` port flop in at most 11
+cycles. The table counts edges from the return-buffer SRAM read, with the
+staging FIFO empty and ``dma_tready`` high. The first three rows show the
+credit that asked for the line, so that the line reaches the formatter's
+input flop ``CREDIT_LATENCY`` edges after its credit.
+
+====== ======================================================================
+edge   register that the beat reaches
+====== ======================================================================
+-3     the credit leaves the formatter's output flop
+-2     the credit passes the spine stage
+-1     the credit is captured in the slice's input flop
+0      return-buffer SRAM read (drain read in the cycle after capture)
+1      slice output flop (``line_valid``)
+2      spine stage in the channel, then the OR of the four slices
+3      formatter input flop
+4      merge stage (segment and line tagged)
+5      header and lane shift
+6      staging SRAM write
+7      staging SRAM read
+8      formatter output flop
+9      top port flop at ``dma_``
+====== ======================================================================
+
+That leaves two cycles in reserve. A second spine stage would change
+``CREDIT_LATENCY``, so the reserve is meant for splitting the merge or the
+header stage if either misses timing.
+
+Special cases
+-------------
+
+Abort
+~~~~~
+
+Abort (ignored while idle) ends the pass on a segment boundary and leaves no
+state behind for the next pass. It runs in this order:
+
+1. The sort windows stop releasing, and ``desc_fetch`` issues no further
+   descriptor read. A burst in flight is still received and discarded.
+2. The formatter takes no further segment. Each segment that it had taken
+   before the abort is sent in full, with its header.
+3. Each planner finishes the segments that the formatter has taken and
+   plans nothing else. Every read that has been planned is still issued,
+   because its lines are already reserved.
+4. ``readout_ctrl`` waits until every slice is quiet, that is, every issued
+   read has returned its last beat, and until the formatter has received
+   the lines of its taken segments.
+5. ``ctl_flush`` then discards the windows, the descriptor FIFOs, the
+   announcements, the line tokens and the buffered lines, and the
+   formatter ends the stream with the ``tlast`` beat.
+
+The pass ends when that beat is accepted: ``busy`` falls and ``done`` and
+``aborted`` are set. ``aborted`` is set whenever an abort was taken during
+the pass, even when the stream was already complete. The stream is then a
+prefix of the stream that the whole pass would have sent, ending on a
+segment boundary. An abort before any segment was taken sends one beat
+with ``tkeep`` zero and ``tlast``. The pass counts cover the segments sent,
+and ``last_error`` is that of the last segment sent. The drop, malformed,
+error and bypass counters hold what was counted until the slices stopped,
+and none is larger than its value for the whole pass.
+
+Only taken segments are finished, to avoid a deadlock. A slice whose
+segments are not on the stream gets no credits, so a planner there that
+had to finish a 64 KB segment with a full return buffer would wait for
+ever.
+
+Dropped descriptors
+~~~~~~~~~~~~~~~~~~~
+
+The drop rule is the sort window's model above. A dropped descriptor is
+not read. Each drop pulses the slice's ``drop`` for one cycle, and
+``readout_ctrl`` counts the pulses per channel on ``core_clk``, so drops in
+consecutive cycles are all counted. The model is equivalent to a simpler
+statement: a descriptor is dropped when at least ``SORT_DEPTH`` of the
+descriptors kept before it in the index have a larger timestamp. In the
+example above, the late descriptor with timestamp 100 has 16 such
+predecessors (101 to 116).
+
+Malformed descriptors
+~~~~~~~~~~~~~~~~~~~~~
+
+The malformed rule is given under Descriptor. The check protects the read
+arithmetic: a zero length would give an ``arlen`` that wraps to 255, a
+length that is not a multiple of 8 would shift every later lane, and an
+address off a line would break the line count. A malformed descriptor is
+counted in ``MALFORMED_COUNT`` of the slice's channel, whatever its channel
+field says, and does not enter the window, pulse ``drop`` or change the
+last released timestamp. A pass in which every descriptor is malformed
+sends no segment and ends with one beat with ``tkeep`` zero and ``tlast``.
+
+Read errors
+~~~~~~~~~~~
+
+A beat whose ``rresp`` is not OKAY marks the line that it belongs to. Its
+data is written and sent as usual. A segment is in error when any of its
+lines is marked, including the unused end of its last line. Since a line
+belongs to one segment, an error in a coalesced read marks only the
+segment whose line it hit.
+
+The header of a segment goes into staging with the segment's first line,
+and for a long segment it may be on the stream thousands of cycles before
+the last line returns. The header therefore carries the error of the
+previous segment in the stream (``prev_error``), which may come from
+another channel. The error of the last segment of a pass goes into
+``STATUS.last_error``. For example, if segments A (channel 2), B (channel
+0) and C (channel 2) are sent in that order and a beat of A's third line
+returns SLVERR, B's header has ``prev_error`` set and C's has not.
+
+``ERROR_COUNT_n`` counts beats, not segments: every beat of channel *n*
+with an error response, on data or descriptor reads, counts once,
+including beats of reads whose segment is later discarded by an abort.
+Each such beat sets ``STATUS.error`` and ``IRQ_STATUS.error``. A descriptor
+beat with an error is also dropped and counted as malformed.
+
+Resets
+------
 
 Resets *(contract)*
 ~~~~~~~~~~~~~~~~~~~
@@ -281,13 +723,248 @@ clears the register port stage. A running pass is not disturbed, because
 its configuration was copied at start. The counters live on ``core_clk``
 and survive.
 
-Pass control
-~~~~~~~~~~~~
+Timeline
+~~~~~~~~
 
-Start (ignored while busy) copies the configuration, clears the windows,
-FIFOs, counters, heads and the last released timestamp, and starts the
-participating slices. Abort (ignored while idle) stops the sort windows
-from releasing, lets the segment on the stream finish, lets every planner
-finish the segment it is planning and issues all planned reads, waits until
-every slice is quiet, then flushes the slices and the formatter (discarding
-announcements and buffered lines) and ends the stream with ``tlast``.
+Edge 1 is the first edge of the domain's clock that samples its reset low,
+and *L* is the reset's length in cycles of that clock, so the pin is
+sampled high again from edge *L* + 1.
+
+================================================= ============== ==============
+flops                                             core edges     cfg edges
+================================================= ============== ==============
+port-stage handshake flops (the pin itself)       1 to *L*       1 to *L*
+logic in the top (after the top's tree stage)     4 to *L* + 3   4 to *L* + 3
+logic in the partitions                           5 to *L* + 4
+earliest edge at which a port transfer completes  *L* + 6        *L* + 5
+================================================= ============== ==============
+
+A transfer that completes on edge 1 itself is lost, since the ready output
+was still high from before. On the core ports the controllers and the DMA
+lose it too, because they take the same reset. On the register port the
+master must be idle or be reset along with the block.
+
+The logic behind the register port includes the counters and
+``readout_ctrl``. The register port therefore also holds its ready outputs
+low while the core logic is in reset, until it has been released, and an
+access that waits there completes normally afterwards.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The minimum length is the depth of the pipe and tree, plus the longest loop
+or handshake that the reset must clear while both of its ends are held. For
+``core_rst_n``, in ``core_clk`` cycles:
+
+=========================================================== ======
+part                                                        cycles
+=========================================================== ======
+pipe flops                                                  2
+tree stages in the top and in the partitions                2
+credit loop, from a credit to its line at the formatter
+(``CREDIT_LATENCY``) and two more edges until it is counted 8
+one ``cfg_clk`` cycle for the register port to see the
+core reset                                                  2
+sum                                                         14
+=========================================================== ======
+
+We round 14 up to 16, which is eight ``cfg_clk`` cycles, so that one pulse
+of that length can drive both resets. For ``cfg_rst_n``, in ``cfg_clk``
+cycles:
+
+=========================================================== ======
+part                                                        cycles
+=========================================================== ======
+pipe flops                                                  2
+tree stage in the top                                       1
+a register write with address and data in separate cycles,
+the write itself and its response                           4
+one cycle for a start or abort pulse already launched to
+``core_clk`` to be taken or cleared                         1
+sum                                                         8
+=========================================================== ======
+
+Each reset alone and both together
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone ends the pass without ``tlast`` and clears the counters,
+the pass counts and the ``STATUS`` bits, which are pass state on
+``core_clk``. The registers of ``reg_block`` keep their values,
+``IRQ_STATUS`` included, and ``IRQ_STATUS.done`` is not set. A start or
+abort that reaches ``readout_ctrl`` while it is in reset has no effect. An
+event held for the register block is recorded when a ``cfg_clk`` edge
+samples it at or before core edge 4, and is lost otherwise.
+
+A cfg reset alone clears every register of ``reg_block``, ``IRQ_STATUS``
+included, and with it ``reg_irq``. A running pass goes on with the
+configuration it copied, and the counters and ``STATUS`` bits are not
+touched. A done or error event that reaches the register block while its
+logic is in reset is lost, so a pass that ends during a cfg reset leaves
+``IRQ_STATUS.done`` clear and ``busy`` low. A start or abort pulse launched
+before the register logic entered reset (cfg edge 3 at the latest) still
+reaches ``readout_ctrl``, and a start copies the configuration that the
+register held before the reset.
+
+Both resets together clear everything. If they start on the same edge at
+their minimum lengths, they end together, and the core ports and the
+register port accept their first transfers once both domains are released.
+After any of these resets every control output is known, whatever the
+state before it.
+
+Floorplan and clocking
+----------------------
+
+The outlines below are first estimates from the planned cell counts. The
+first placed count sets ``SORT_DEPTH`` (12 to 20), and the outlines are then
+sized again for that depth.
+
+Utilization here is standard cells, taps and SRAMs over the core area, as
+the placer and the sign-off command count it. Spares count in it.
+
+=============== ========= ============= =========== ============= ==============
+level           cells     cell area     SRAM area   core at start first outline
+=============== ========= ============= =========== ============= ==============
+``bank_slice``  22,000    3,400 um2     4,212 um2   14,640 um2    about 85 x
+                                                    at 52%        176 um
+``formatter``   19,000    2,700 um2     3,112 um2   10,760 um2    about 211 x
+                                                    at 54%        51 um
+``readout_top`` 12,000    2,100 um2                               die about 386
+                                                                  x 257 um
+=============== ========= ============= =========== ============= ==============
+
+The cell areas include about two delay cells on each SRAM input, because
+the SRAM views ask for 50 ps of hold at every corner (2,184 inputs in all).
+The SRAM timing views are abstract and have a single corner, so every
+SRAM figure here, hold included, is an estimate. The 119,000 cells held as
+the target are placed cells without taps, fill and decap, summed over the
+six partition instances and the top.
+
+Partitions and SRAMs
+~~~~~~~~~~~~~~~~~~~~
+
+The four slices stand in a row along the south edge, 0 to 3 west to east,
+each under its controller's pins, with channels of 10 um between them.
+Across the die that is 4 x 85 + 3 x 10 = 370 um, leaving 8 um at each side.
+The formatter spans the north row above slices 1 and 2, centred on the die.
+The height follows from the 1.5:1 ratio: 257 um holds 176 um of slice, a
+channel of up to 12 um for the spine, 51 um of formatter, and about 9 um
+along each of the south and north edges for the port stages.
+
+In a slice the descriptor SRAM (16.72 x 84 um) and one return-buffer SRAM
+stand stacked on the west edge, and the other return-buffer SRAM stands on
+the east edge across from the first. All are unrotated with pins facing
+inward, so the M5 straps cross their M4 supply stripes. A band of about
+5 um along each pin edge is kept for the SRAM input hold cells. The sort
+window and scheduler fill the south half, and the return-buffer logic sits
+between the two return-buffer SRAMs at the north end, close to the stream
+pins.
+
+The formatter's two staging SRAMs (33.25 x 46.8 um) stand unrotated at its
+north edge, by the ``dma_`` pins, facing each other across the staging
+logic. The macro LEFs put every signal pin on M4 along one edge, and the
+staging SRAM is 46.8 um tall, so the formatter must be at least 51 um tall.
+Turning the SRAMs would make their stripes parallel to the M5 straps and put
+521 pins on a horizontal edge.
+
+Pins and channels
+~~~~~~~~~~~~~~~~~
+
+Memory ports are on the south edge, controllers 0 to 3 west to east. The
+stream and register ports are on the north edge, ``dma_`` in the middle and
+``reg_`` to the west, with the clocks and resets between them. Scan ports
+are on the west and east edges.
+
+The slices' memory pins face south, and their stream, credit and clock pins
+face north. The formatter takes each slice's stream on its south edge as
+close above that slice as its width allows, so slices 0 and 3 enter near
+its corners. The register block fills the north-west region, next to the
+``reg_`` pins. Port stages run along the south and north edges, and the
+spine stages sit in the channel between the rows. Every channel is at most
+12 um wide.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Partitions route M1 to M6. The top routes M1 to M7 and crosses the
+partitions on M7 only. M8 and M9 carry power alone. Partition grids are M1
+and M2 rails with M5 and M6 straps, the M5 straps crossing the SRAMs to
+reach their M4 pins, and the M6 straps are the partitions' power pins. The
+top has M7, M8 and M9 straps over the whole die, fed from bumps at a 40 um
+pitch for each rail.
+
+The 3% static drop allowed on each rail is shared out because the levels'
+drops add: 2% for the top and 1% for each partition. The SRAMs are counted
+at 3.5 mW for each 256x128 and 3.0 mW for each 64x256, 48 mW for all
+fourteen.
+
+Clocks
+~~~~~~
+
+The clock ports enter on the north edge. The top's trunk runs over the
+formatter on M7 to the channel between the rows, then east and west to the
+partitions' clock pins, which face that channel. At SS the trunk takes at
+most 250 ps and each partition's tree at most 300 ps. The sum, 550 ps,
+stays 45 ps under the 595 ps cap on insertion delay. The ``cfg_clk`` tree,
+whose cap is 714 ps, and the top's flops are balanced to the
+partitions' mean arrival, and skew stays within 100 ps across all levels.
+The controllers and the DMA are balanced to the same root, so the port
+budgets count from that mean arrival. These budgets are estimates until
+the first clock tree is built.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+There are 16 scan chains: three in each slice, two in the formatter, and
+two in the top (one on each clock). They are stitched by location after
+the first global placement. In ``shift`` mode both clock ports carry a
+10 ns scan clock and ``scan_en`` is high.
+
+Spare groups of scan flops, NAND, NOR, AOI, OAI, XOR, inverters and
+buffers, with tied inputs, make up at least 2% of each level's cell area,
+with one group within 30 um of every point of that level's cell area. Spare
+flops hang on the nearest clock leaf and sit in a scan chain. Larger groups
+sit beside the scheduler's pick logic and beside the interrupt logic, for
+the B1 stepping.
+
+Verification
+------------
+
+The self-checking testbench of ``readout_top`` compares the stream beat by
+beat, and the registers, against the reference model. Each run is chosen
+with ``+test=NAME``.
+
+================ =============================================================
+run              what it covers
+================ =============================================================
+workload         Merged passes of 512 B to 8 KB segments in rounds of one
+                 size over the four channels, with ``dma_tready`` high. It
+                 prints ``FIGURE stream_utilization_pct`` (accepted beats over
+                 cycles in the steady window, at least 99). A second phase
+                 sends 64 B segments at full rate.
+large            Merged passes of 64 KB segments. The same figure is printed
+                 and expected near 53.
+single           Single-channel passes on each channel, with the figure near
+                 50, and a pass of one 112 B segment, whose 16 lanes leave
+                 the ``tlast`` beat empty.
+drops            Runs of descriptors displaced beyond the window, several in
+                 consecutive cycles, with ``DROP_COUNT`` compared exactly.
+malformed        Each kind of malformed descriptor among good ones, and a pass
+                 in which every descriptor is malformed.
+errors           Error responses on data beats (single lines, coalesced reads,
+                 the last segment of a pass) and on descriptor beats.
+backpressure     Random ``arready``, gaps in ``rvalid``, reads returned out of
+                 order and ``dma_tready`` stalls of 1 to 300 cycles.
+abort            Abort in mid-segment, between segments, while idle, and while
+                 a slice off the stream plans a 64 KB segment, each followed
+                 by a pass that must match the model.
+core_reset       ``core_rst_n`` for 16 cycles in mid-traffic and in each cycle
+                 of a start crossing, then a register access in the first
+                 cycle after.
+cfg_reset        ``cfg_rst_n`` for 8 cycles during a pass and in each cycle of
+                 a start crossing, then a register access in the first cycle
+                 after.
+both_resets      Both resets at their minimum lengths from a random start
+                 state, then a full pass.
+timestamps       Deltas just under, at and above 2^32, and equal timestamps
+                 within and across channels.
+================ =============================================================

@@ -1,0 +1,186 @@
+Readout engine: design review
+=============================
+
+Each row is a fault that was shown with a concrete failing case against the
+plan, with its severity, the fix now in the specification (or the reason
+for none) and the run that covers it. DR1 to DR12 come from the review of
+the architecture against the statement of work. R13 onwards were found
+later by reading the specification against the plan. Bench runs are named
+by their ``+test`` value (specification, Verification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Slice 2 drains its segment while channel 2 returns a beat every
+       cycle. Ready is registered in the slice and again at the port, so
+       up to four beats arrive after the R skid is full. AR requests and
+       stream beats are lost the same way when ``arready`` or ``tready``
+       drops.
+     - serious
+     - Every handshake boundary is a skid stage that lowers its flag while
+       as many entries are free as the round trip delivers (R 8 and 4, AR
+       4 and 3, ``dma_`` 8 and 4).
+     - backpressure
+   * - DR2
+     - Abort 20 KB into a 64 KB segment with 16 reads issued. Stopping the
+       reads leaves the stream without ``tlast``, and the next pass starts
+       with the old lines and window.
+     - serious
+     - The abort sequence finishes the taken segments, waits for issued
+       reads, flushes, ends with ``tlast``, and start clears all pass state
+       (specification, Abort).
+     - abort
+   * - DR3
+     - Descriptors are dropped at core edges 2k and 2k+1. One flag held
+       for the next ``cfg_clk`` edge carries both, and the counter moves
+       by one.
+     - serious
+     - The drop, malformed, error and bypass counters run on ``core_clk``
+       and the register block reads them over the synchronous path.
+     - drops
+   * - DR4
+     - A limit of eight bypasses driven from the grant lengthens the
+       one-cycle pick. Driven from the registered issue, the ninth bypass
+       still gets through.
+     - serious
+     - A0 registers the bypass event and drives force-oldest from the
+       ``strict_age`` flop. B1 uses registered signals with one cycle of
+       look-ahead, from a spare group of at least five flops and fifteen
+       gates beside the pick.
+     - B1 sign-off (bench on the patched RTL, equivalence proof)
+   * - DR5
+     - ``cfg_rst_n`` falls, the port flops clear two edges later, and a
+       write accepted in between loses its response. The master waits for
+       ``reg_bvalid`` for ever.
+     - serious
+     - Port-stage handshake flops take the reset pin itself. The rest is
+       released no earlier, and the minimum lengths cover pipe, tree and
+       the longest handshake.
+     - core_reset, cfg_reset, both_resets
+   * - DR6
+     - Segment A (slice 0) is followed by B (slice 1). With credits for
+       all slices, B's lines overwrite the formatter input while A
+       streams. With credits only after A ends, B's head comes eight
+       cycles late, about 70% at 512 B.
+     - serious
+     - Credits go only to the next slice in timestamp order, starting one
+       round trip before the current segment's last beat, from the
+       announced length.
+     - workload (``stream_utilization_pct`` at least 99)
+   * - DR7
+     - A 512 B segment brings 16 input beats but needs 16.25 output beats.
+       Credits spent one per input beat let the header lanes overflow
+       pack's write-side FIFO after about twelve segments.
+     - serious
+     - Header and timestamp lanes are charged against the credit space.
+       R17 completes this fix.
+     - workload, 64 B phase included
+   * - DR8
+     - The 64x256 SRAM is 33.25 x 46.8 um with its 521 pins on M4 along
+       one edge. A formatter 45 um tall needs it rotated, which puts its
+       stripes parallel to the M5 straps and its pins on a horizontal
+       edge.
+     - serious
+     - The formatter is at least 51 um tall with unrotated SRAMs facing
+       inward, and the die becomes about 386 x 257 um.
+     - floorplan check in CI, early sign-off of the placed formatter
+   * - DR9
+     - The planned cell count and ``SORT_DEPTH`` were not defined
+       together, and the outline was fixed before the depth.
+     - serious
+     - The count is placed cells without taps, fill and decap over all
+       instances. The first placed count sets ``SORT_DEPTH`` (12 to 20),
+       and the outlines follow.
+     - run record of the first placement in runs/
+   * - DR10
+     - Every SRAM input asks for 50 ps of hold at every corner, and an LVT
+       flop next to it launches in about 30 ps at FF. The 2,184 inputs
+       need two or three delay cells each, with no area for them.
+     - moderate
+     - The delay cells are in the estimates, and a 5 um band along each
+       SRAM pin edge is kept for them.
+     - hold at FF in each level's sign-off, utilization after repair
+   * - DR11
+     - Beyond the first 8 KB of a 64 KB segment, each line costs two
+       single-SRAM writes and a drain, 10.7 B a cycle.
+     - moderate
+     - The skid pairs two beats and writes both SRAMs in one cycle.
+     - large (near 53), single (near 50)
+   * - DR12
+     - A zero-length descriptor gives an ``arlen`` that wraps to 255, a
+       4 KB burst across a page over other reads' lines. A length that is
+       not a multiple of 8 shifts every later lane.
+     - moderate
+     - ``desc_fetch`` drops and counts descriptors with a bad length,
+       alignment or channel.
+     - malformed
+   * - R13
+     - Slice 0 streams a 64 KB segment whose later lines come at 16 B a
+       cycle. Credits sent for lines not yet written come back late, while
+       the credits for slice 1's next segment, sent early from the
+       announced length, come back on time, so slice 1's lines reach the
+       merge in the middle of slice 0's segment.
+     - serious
+     - Credits are sent only against ``line_avail`` tokens, for lines
+       already in the return buffer, and every line returns
+       ``CREDIT_LATENCY`` edges after its credit.
+     - large, workload, backpressure
+   * - R14
+     - A 64 KB segment's header goes into staging with its first line and
+       can be on the stream thousands of cycles before a read of its last
+       line returns an error. Its own error flag cannot be known in time.
+     - moderate
+     - The header's ``prev_error`` refers to the previous segment in the
+       stream, and ``STATUS.last_error`` reports the last segment of the
+       pass.
+     - errors
+   * - R15
+     - After ``cfg_rst_n`` rises, the register port's handshake flops run
+       three edges before the register logic, and a write accepted then
+       is lost. A start written during a core reset is accepted while
+       ``readout_ctrl`` is in reset and has no effect.
+     - serious
+     - Every ready output stays low until the delayed reset has released
+       all logic behind its port. For the register port that includes the
+       core logic.
+     - core_reset, cfg_reset, both_resets
+   * - R16
+     - A pass of one 112 B segment has 16 lanes (header, timestamp, 14
+       data lanes), which leave as four full beats, and a pass with no
+       segment has no lane at all. No beat is left to carry ``tlast``.
+     - serious
+     - The pass ends with one beat with ``tkeep`` zero and ``tlast``.
+     - single, malformed
+   * - R17
+     - At full output rate the staging SRAM pair takes one write while it
+       gives one read each cycle. With 512 B segments the input brings 65
+       lanes for every 64 sent, and free space never runs out while the
+       output keeps up, so the surplus gathers in front of staging and
+       overflows the write-side FIFO after about eight segments.
+     - serious
+     - The merge also counts lanes charged but not yet written to staging
+       and holds a credit that would take that count above about 44 lanes
+       (specification, Staging).
+     - workload
+   * - R18
+     - Abort while slice 1, none of whose segments has been taken, plans a
+       64 KB segment with a full return buffer. Slice 1 gets no credits,
+       its planner cannot finish, and the pass never ends.
+     - serious
+     - Planners finish only the segments the formatter has taken. Other
+       lines are discarded at the flush.
+     - abort
+   * - R19
+     - ``desc_fetch`` with two descriptor bursts in flight and 16 data
+       reads has 18 reads outstanding, one more than the controllers are
+       told to expect.
+     - moderate
+     - One descriptor burst is outstanding at a time.
+     - backpressure (controller model counts outstanding reads)

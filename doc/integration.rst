@@ -1,0 +1,230 @@
+Readout engine: integration notes
+=================================
+
+``readout_top`` is a hard block in ASAP7, about 386 x 257 um in its first
+outline, that reads trigger segments from four LPDDR5X controllers and
+sends them to the host DMA as one AXI4-Stream. It has four AXI4 read
+masters (``mem0_`` to ``mem3_``), one 256-bit AXI4-Stream master (``dma_``)
+and an AXI4-Lite register slave (``reg_``) with an interrupt. The ports and
+registers are described in the interface description, and the behaviour
+behind them in the specification. These notes list what the chip around
+the block must provide and what it receives.
+
+Clocks
+------
+
+============ ============================== ===================================
+clock        frequency                      relation
+============ ============================== ===================================
+``core_clk`` 937.5 MHz (1066.667 ps), the   root shared with the controllers
+             controllers' DFI clock         and the DMA
+``cfg_clk``  468.75 MHz (2133.333 ps)       ``core_clk`` divided by two outside
+                                            the block, rising edges aligned
+scan clock   100 MHz on both clock ports    ``shift`` mode only
+============ ============================== ===================================
+
+The two functional clocks are synchronous. Every rising edge of ``cfg_clk``
+meets a rising edge of ``core_clk`` at the source, and every path between
+them is timed as a synchronous path. The block has no synchronizer and no
+asynchronous input, so the chip must keep the two clocks in phase. In the
+block's constraints ``cfg_clk`` is a generated clock on its port with
+``core_clk`` as its master, and the chip's constraints should say the same.
+
+Inside the block the insertion delay is at most 595 ps to every flop and
+SRAM on ``core_clk`` (714 ps on ``cfg_clk``), and the skew is within
+100 ps. The controllers and the DMA must be balanced to the block's mean
+clock arrival, because the port budgets below count from it.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each must be driven from a
+flop on its own clock. Their minimum lengths follow from the block's reset
+pipes and the longest handshake they must clear (specification, Minimum
+lengths).
+
+============== ========================== ====================================
+reset          minimum length             what it resets
+============== ========================== ====================================
+``core_rst_n`` 16 ``core_clk`` cycles     pass state, counters, the memory and
+                                          stream port stages
+``cfg_rst_n``  8 ``cfg_clk`` cycles       the registers and the register port
+============== ========================== ====================================
+
+``core_rst_n`` must also reset the four controllers' read ports and the
+DMA's stream input. A core reset ends a pass at once, without ``tlast``, and
+the block forgets every read it had issued, so no controller may return data
+afterwards for a read issued before the reset, and the DMA must drop the
+packet it had started. The registers keep their values through a core
+reset, while the ``STATUS`` bits and the counters, which are pass state,
+are cleared. The register port holds its ready outputs low until the core
+logic has been released.
+
+``cfg_rst_n`` resets only the register block. A running pass goes on,
+because its configuration was copied at start, and the ``STATUS`` bits and
+counters are kept. The register port drops any
+access in progress without a response, so the AXI4-Lite master must be idle
+when ``cfg_rst_n`` is asserted, or be reset along with it.
+
+Both resets can be driven by one pulse of eight ``cfg_clk`` cycles, which is
+16 ``core_clk`` cycles. No port accepts a transfer until the logic behind it
+has been released, a few cycles after the reset pin is sampled high again.
+An access presented in the first cycle after a reset waits for its ready,
+so the chip needs no delay of its own before the first access.
+
+Port timing
+-----------
+
+The budgets come from the statement of work, Targets. They count from the
+mean clock arrival at the block's registers, and the minimum delay is 0 ps.
+Every port is registered next to its pin inside the block. Inputs are
+assumed to be driven by ``BUFx4_ASAP7_75t_L`` and outputs to see 10 fF.
+
+=========================== ========== ========== ==================== ===========
+ports                       clock      side       budget, in and out   mode
+=========================== ========== ========== ==================== ===========
+``mem0_`` to ``mem3_``      core_clk   south      430 ps               ``func``
+``dma_``                    core_clk   north      535 ps               ``func``
+``reg_`` and ``reg_irq``    cfg_clk    north-west 960 ps               ``func``
+``core_rst_n``,             own clock  north      430 ps               ``func``
+``cfg_rst_n``
+``scan_en``, ``scan_in``,   scan clock west, east 3.0 ns               ``shift``
+``scan_out``
+=========================== ========== ========== ==================== ===========
+
+The memory ports run west to east from controller 0 to controller 3, each
+facing its controller. The clock and reset pins sit on the north edge between
+``reg_`` and ``dma_``. Setup is checked at SS, 0.63 V and 100 C with 5% OCV,
+and hold at SS and FF, with 32 ps of setup and 8 ps of hold uncertainty.
+
+The memory controllers
+----------------------
+
+The controllers must handle the following:
+
+- AXI4 reads of 16-byte beats in incrementing bursts (``arsize`` and
+  ``arburst`` are absent and take these values). ``arlen`` is at most 31 for
+  segment data and 15 for descriptors, and no read crosses a 2 KB page.
+- Up to 17 outstanding reads per port: IDs 0 to 15 for segment data and ID
+  16 for descriptors, of which at most one is outstanding. A controller that
+  takes fewer may hold ``arready`` low, in any cycle.
+- No interleaving of read data between IDs. The beats of one read must be
+  contiguous, although reads with different IDs may return in any order.
+- Read data held on ``rdata`` until ``rready`` takes it. ``rready`` can be
+  low in any cycle, and it stays low for long stretches while the slice of
+  that channel streams a segment from its buffer.
+- ``rresp`` OKAY for good data. Any other value is counted as a read error,
+  and the data is still sent.
+
+The scheduler assumes the address map of the specification (column
+[10:0], bank [14:11], row [31:15]). Another map still reads the right data,
+but the open-row choice then saves nothing. The stated throughput also
+assumes that each controller, over a round of segments, delivers at least
+two thirds of its 16 B a cycle on reads of 512 B within one row.
+
+The DMA
+-------
+
+The DMA receives a standard AXI4-Stream. It may lower ``tready`` in any
+cycle, and a beat then stays unchanged on the port until it is accepted.
+The block does not wait for ``tready`` before raising ``tvalid``. Every pass
+ends with one ``tlast`` beat, and that beat carries no bytes (``tkeep``
+zero) when the pass fills whole beats or sends no segment, so the DMA must
+accept such a beat. The stated rate of one beat a cycle needs ``tready``
+high.
+
+Each segment in the stream is preceded by an 8-byte header, and the first
+segment of a pass also by its full timestamp (specification, Output
+stream). ``tkeep`` is all ones on every other beat.
+
+Programming a pass
+------------------
+
+A pass is set up and started like this:
+
+1. Read ``STATUS`` until ``busy`` is 0.
+2. For each channel that takes part, write ``INDEX_BASE_n`` (a multiple of
+   256) and ``INDEX_COUNT_n``.
+3. Write ``IRQ_STATUS`` with ``0x3`` to clear old events, and set
+   ``IRQ_ENABLE`` (``0x1`` for done, ``0x3`` for done and read errors).
+4. Write ``CONTROL`` with ``start`` and the pass's fields in one write:
+   ``0x001`` for a merged pass, ``0x025`` for channel 2 alone, plus
+   ``0x100`` to force the oldest read first (``strict_age``).
+5. Wait for ``reg_irq``, or poll ``STATUS`` until ``busy`` is 0.
+6. Read ``STATUS`` (``aborted``, ``error``, ``last_error``), the pass counts
+   and the per-channel counters, and clear ``IRQ_STATUS``.
+
+The fields written with ``start`` apply to that pass, and later writes to
+them take effect at the next start. To abort, write ``CONTROL`` with
+``abort`` (``0x002``) and the same fields as before. The pass then ends on a
+segment boundary with ``tlast`` and sets ``done`` and ``aborted``. The
+``prev_error`` bit of each header refers to the previous segment in the
+stream, and ``last_error`` to the last segment of the pass.
+
+The index and the segments must follow the descriptor rules: lengths of
+64 B to 64 KB in multiples of 8 B, segment addresses on 32-byte boundaries
+and the channel field equal to the index's channel. Other descriptors are
+dropped and counted as malformed. A descriptor whose timestamp is smaller
+than those of ``SORT_DEPTH`` or more descriptors kept before it in the same
+index is dropped and counted in ``DROP_COUNT_n``. ``SORT_DEPTH`` is 16 as
+planned, and the first placement may set it anywhere from 12 to 20.
+
+Hand-off views
+--------------
+
+The views below are built by ``make signoff``, which rebuilds every level
+from a clean checkout and runs the sign-off checks. None of them has been
+produced yet, so no view comes with these notes.
+
+============== =================================================================
+view           content
+============== =================================================================
+GDS            ``readout_top`` with the partitions and SRAMs merged in
+LEF            outline, pins and obstructions, signal routing up to M7, power
+               on M8 and M9
+Liberty        a timing model for each corner, slow (SS) and fast (FF) for
+               timing and typical for power
+netlist        the gate-level netlist of each level, scan chains stitched
+SPEF           extracted parasitics of each level for each corner
+SDC            the top's constraints for the ``func`` and ``shift`` modes
+============== =================================================================
+
+The SRAMs' timing views are abstract and have a single corner. Every
+figure of the hand-off that involves an SRAM path is therefore an estimate,
+and the Liberty models carry the same caveat.
+
+Power enters on M9 bumps at a 40 um pitch for each rail. The block's
+budget for static drop is 3% per rail, 2% in the top and 1% in each
+partition, with each 256x128 SRAM counted at 3.5 mW and each 64x256 at
+3.0 mW.
+
+B1 stepping
+-----------
+
+After A0 tapeout a metal-only stepping, B1, adds two changes. In each bank
+slice, a read that hits an open row may pass the oldest waiting read at
+most eight times running, and the oldest is then issued. In the top, a
+sticky status bit, ``IRQ_STATUS[2]`` with its enable ``IRQ_ENABLE[2]``,
+flags window drops. In A0 both bits read zero and ignore writes, so
+software written for B1 also runs on A0, without the interrupt. The
+starvation limit waits on the memory vendor's qualification of the refresh
+setting that exposes the starvation.
+
+A0 already carries what B1 reconnects. The scheduler's force-oldest select
+is driven by a flop (``strict_age``), and every issue that passes the oldest
+read is a registered bypass event, counted in ``BYPASS_COUNT_n``. B1 builds
+its count of consecutive bypasses, the compare with one cycle of
+look-ahead and the OR into the force select from these registered signals,
+so the one-cycle pick is not touched. Each slice's drop pulse already
+reaches the top and is counted, ``reg_irq`` already has its own sources, and
+the read data register keeps a flop for every bit, reserved bits included.
+
+No cell is added or moved. The changes use spare cells, which make up at
+least 2% of each level's cell area in groups within 30 um of every point,
+on existing clock leaves and scan chains. Larger groups sit beside the
+scheduler's pick, sized for about five flops and fifteen gates, and beside
+the interrupt logic. B1 is an ECO script on the A0 database with its RTL
+change as a patch. It is proved equivalent to the patched RTL and signed
+off again with the same limits, and a KLayout XOR against A0 must show no
+difference below M1. The pins and the LEF stay the same, while the netlist,
+Liberty and SPEF views are delivered again for B1.
