@@ -1,0 +1,27 @@
+# Bank slice port budgets (ps)
+#
+# Every port of the slice is a flop next to its pin, so each link to the top
+# is one flop in the slice, a wire across the channel and one spine flop in
+# the top. Of the 1066.667 ps period, 32 ps go to setup uncertainty and the
+# remaining 1034.667 ps are split between the two sides of the pin.
+#
+#   slice side, at SS    flop clock to output 49 ps and a BUFx4 port buffer
+#                        into 10 fF 47 ps (inputs: buffer 20 ps, setup 16 ps),
+#                        up to 30 ps of skew to the mean arrival: about 130 ps
+#   top side, at SS      the spine flop, about 100 ps, and the channel wire.
+#                        Even a wire across the whole 386 um die on M7
+#                        (12.5 ohm and 0.147 fF per um) adds only about 140 ps
+#                        by Elmore, before any buffer.
+#
+# We give the top 600 ps, because its wires are only known once the top is
+# placed, and the slice keeps 434.667 ps, over three times what its side
+# needs. Both sides then close without relying on each other's slack.
+set budget 600
+set outside [at_mean_arrival core_clk]
+
+set budget_inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max $budget $budget_inputs
+set_input_delay {*}$outside -min 0 $budget_inputs
+
+set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
