@@ -17,7 +17,7 @@ STEPS = [
     ("bench_bank_slice", "ci-bench-bank_slice", 1800),
     ("bench_formatter", "ci-bench-formatter", 1800),
     ("place_bank_slice", "ci-place", 2400),
-    ("eqcheck_bank_slice", "ci-eqcheck", 1800),
+    ("equivalence_bank_slice", "ci-eqcheck", 1800),
     ("floorplan_bank_slice", "ci-floorplan", 600),
     ("early_bank_slice", "ci-early-bank_slice", 1200),
     ("early_formatter", "ci-early-formatter", 1200),
