@@ -18,6 +18,12 @@ sdc = ["constraints/bank_slice.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The formatter's SRAM, simulated where the bench meets it; the kit ships
+# only an empty stub for it, so we give our own model.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -20,6 +20,10 @@ sdc = ["constraints/formatter.shift.sdc"]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
 
+# The slices' SRAM, simulated where the bench meets it
+[[macro]]
+name = "fakeram_256x128"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
