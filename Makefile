@@ -16,3 +16,25 @@ ifneq ($(wildcard tools/layout.mk),)
 early_input_$(main_partition) = build/$(main_partition)/placed.def
 ci_layout = ci-place ci-floorplan
 endif
+
+# Model checks (Murphi), outside CI
+model:
+	$(MAKE) -C model
+
+# The reference model's own tests
+ci-model:
+	python3 model/test_readout_model.py
+
+# Sign-off's function checks at each level. The top's run also draws the
+# mutants, which cover the RTL of every level.
+ci_checks_readout_top = lock,design,bench,mutants
+ci_checks_bank_slice = lock,design,bench
+ci_checks_formatter = lock,design,bench
+
+ci-bench-%:
+	signoff run signoff/$*.toml --only $(ci_checks_$*) -j 4 --out build/signoff/ci-$*
+
+ci:
+	python3 scripts/ci.py
+
+.PHONY: model ci-model ci

@@ -122,7 +122,8 @@ carries ``tlast``. That beat holds the lanes left over after the last full
 beat (0 to 3 lanes, ``tkeep`` set in groups of 8 bits from lane 0). When no
 lane is left, including a pass that sends no segment at all, the last beat
 has ``tkeep`` zero. A full beat always leaves as soon as it is complete, so
-the lanes of the ``tlast`` beat follow from the byte count alone.
+the lanes of the ``tlast`` beat follow from the byte count alone. Lanes that
+``tkeep`` leaves out are zero.
 
 The read error of the last segment of a pass has no later header to carry
 it. It is reported in the status bit ``last_error``.
@@ -357,9 +358,13 @@ line every arriving beat belongs to. The credits of the next segment may
 follow the current segment's last credit in the next cycle, which keeps the
 stream gap-free without any ready signal on the spine.
 
-Staging space is counted in lanes. A credit is issued only when at least
-four lanes are free, and the header lane (and timestamp lane) of a segment
-is charged against the same space when its first credit is issued.
+Staging space is counted in lanes. A credit is issued only while at least
+six lanes are free, room for a whole line and for a header and a timestamp
+lane. A credit charges the lanes that its line brings (four, or those of a
+segment's short last line), and a segment's first credit also charges its
+header lane and timestamp lane against the same space. Checking four free
+lanes alone is not enough: a first credit with five lanes free and a
+timestamp lane to charge would overflow the space.
 
 Picking ahead
 ~~~~~~~~~~~~~

@@ -11,11 +11,10 @@ LOGS = ROOT / "build" / "ci"
 
 # Each step is a make target; the name is its key in signoff/pending.
 STEPS = [
-    ("lock", "ci-lock", 300),
     ("model", "ci-model", 300),
-    ("bench_readout_top", "ci-bench-readout_top", 1800),
-    ("bench_bank_slice", "ci-bench-bank_slice", 1800),
-    ("bench_formatter", "ci-bench-formatter", 1800),
+    ("function_readout_top", "ci-bench-readout_top", 3600),
+    ("function_bank_slice", "ci-bench-bank_slice", 1800),
+    ("function_formatter", "ci-bench-formatter", 1800),
     ("place_bank_slice", "ci-place", 2400),
     ("equivalence_bank_slice", "ci-eqcheck", 1800),
     ("floorplan_bank_slice", "ci-floorplan", 600),
