@@ -1,0 +1,15 @@
+# Bank slice partition: hardened once, placed four times at the top
+
+export DESIGN_NAME = bank_slice
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_DIR)/common.mk
+
+# Outline of 85 x 176 um at 52% utilization. The height takes the two
+# stacked 84 um SRAMs on the west edge.
+export DIE_AREA = 0 0 85.32 176.58
+export CORE_AREA = 0.54 1.08 84.78 175.5
+export PLACE_DENSITY = 0.52
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/bank_slice/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,28 @@
+# Readout engine top: port stages, register block, pass control and the
+# spine, around the placed partitions' abstracts
+
+export DESIGN_NAME = readout_top
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_DIR)/common.mk
+
+# Die of 386 x 257 um (1.5:1): four slices in a row along the south edge
+# with 10 um channels, the formatter above slices 1 and 2, and bands of
+# about 9 um along the south and north edges for the port stages
+export DIE_AREA = 0 0 386.1 257.04
+export CORE_AREA = 0.54 1.08 385.56 255.96
+
+# The port stages must pack into the edge bands by their pins. At a
+# density of 0.30 the placer pushed most of the dma_ stage out of the
+# north band into the regions beside the formatter.
+export PLACE_DENSITY = 0.60
+export CHANNEL_WIDTH = 10.0
+
+# Partitions as hardened blocks: placed abstracts, one timing view a corner
+PARTITION_VIEWS = $(PROJECT_ROOT)/build/bank_slice/views/bank_slice $(PROJECT_ROOT)/build/formatter/views/formatter
+export ADDITIONAL_LEFS += $(addsuffix .lef,$(PARTITION_VIEWS))
+export SLOW_LIB_FILES += $(addsuffix _slow.lib,$(PARTITION_VIEWS))
+export FAST_LIB_FILES += $(addsuffix _fast.lib,$(PARTITION_VIEWS))
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/readout_top/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
+export MAX_ROUTING_LAYER = M7
