@@ -1,0 +1,142 @@
+# Layout through detailed placement: OpenROAD-flow-scripts run on laypnr,
+# with the settings and hooks of flow/. Each level is placed again when
+# the content of one of its inputs changes.
+
+LAYOUT_TOOL := /usr/local/bin/laypnr
+LAYOUT_RUN := $(LAYOUT_TOOL) -threads 4 -exit
+LAYOUT_VIEWER := openroad -threads 4 -no_init -exit
+LAYOUT_KIT := $(FLOW_HOME)/platforms/asap7
+LAYOUT_PARTITIONS := bank_slice formatter
+LAYOUT_LEVELS := $(LAYOUT_PARTITIONS) readout_top
+LAYOUT_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+# Views of the kit for the abstracts and pictures: LVT, RVT and SLVT
+# cells, the SRAMs, and per corner the Liberty files
+LAYOUT_LEFS := $(LAYOUT_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(LAYOUT_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LAYOUT_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(LAYOUT_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(LAYOUT_KIT)/lef/fakeram_256x128.lef \
+  $(LAYOUT_KIT)/lef/fakeram7_64x256.lef
+LAYOUT_SRAM_LIBS := $(LAYOUT_KIT)/lib/NLDM/fakeram_256x128.lib $(LAYOUT_KIT)/lib/NLDM/fakeram7_64x256.lib
+layout_corner_libs = $(foreach flavour,LVT RVT SLVT,$(filter-out %_250407.lib.gz,$(sort $(wildcard \
+  $(LAYOUT_KIT)/lib/NLDM/asap7sc7p5t_*_$(flavour)_$(1)_nldm_2*.lib*)))) $(LAYOUT_SRAM_LIBS)
+LAYOUT_CORNERS := slow:SS fast:FF typical:TT
+
+help_lines += "place-LEVEL       floorplan, scan, power grid and placement of LEVEL into build/LEVEL"
+help_lines += "check-floorplan-LEVEL  hold the placed LEVEL to the floorplan and scan targets"
+help_lines += "layout-images     pictures of the placed levels in doc/images"
+help_lines += "ci-place ci-floorplan  the bank slice placed and checked, as CI runs it"
+
+.PHONY: FORCE $(addprefix place-,$(LAYOUT_LEVELS)) $(addprefix check-floorplan-,$(LAYOUT_LEVELS)) \
+  ci-place ci-floorplan layout-images
+
+# Flow files that every level reads. The power grids are named in each
+# level's config.mk, which is among its own files.
+LAYOUT_FLOW_FILES := flow/common.mk flow/constraints.sdc flow/floorplan_procs.tcl flow/tapcell.tcl \
+  flow/scan_swap.tcl flow/scan_stitch.tcl flow/checks.tcl flow/checks_floorplan.tcl \
+  flow/checks_place.tcl flow/report_place.tcl flow/write_def.tcl
+bank_slice_LAYOUT_EXTRA := flow/pdn_partition.tcl
+formatter_LAYOUT_EXTRA := flow/pdn_partition.tcl
+readout_top_LAYOUT_EXTRA := flow/pdn_top.tcl
+
+# Netlist, constraints and flow files of one level. A trial can point
+# LEVEL_NETLIST and LEVEL_SDC elsewhere, for example
+#   make place-bank_slice bank_slice_NETLIST=build/layout/trial.v
+define layout_level
+$(1)_NETLIST ?= build/$(1)/synth/synth.v
+$(1)_SDC ?= constraints/$(1).func.sdc
+$(1)_LAYOUT_INPUTS = $$($(1)_NETLIST) $$($(1)_SDC) $$(wildcard constraints/$(1).budgets.sdc) \
+  $$(LAYOUT_FLOW_FILES) $$($(1)_LAYOUT_EXTRA) $$(wildcard flow/$(1)/*)
+
+# Content of the inputs: the file changes only when one of them does
+build/$(1)/layout.sha256: FORCE $$($(1)_NETLIST)
+	@mkdir -p $$(@D)
+	@sha256sum $$($(1)_LAYOUT_INPUTS) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/placed.def: build/$(1)/layout.sha256
+	@echo "Placing $(1): floorplan, scan, power grid, global and detailed placement"
+	@rm -rf build/$(1)/orfs build/$(1)/stages build/$(1)/reports
+	@mkdir -p build/$(1)/stages
+	@$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
+	  OPENROAD_EXE=$$(LAYOUT_TOOL) \
+	  SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) \
+	  LEVEL_SDC=$$(abspath $$($(1)_SDC)) \
+	  place > build/$(1)/stages/flow.log 2>&1 || \
+	  { tail -40 build/$(1)/stages/flow.log; grep -h "CHECK FAILED" build/$(1)/stages/flow.log; exit 1; }
+	@for stage in $$(LAYOUT_STAGES); do \
+	  cp build/$(1)/orfs/results/asap7/$(1)/base/$$$$stage.odb build/$(1)/stages/ && \
+	  ODB_FILE=build/$(1)/stages/$$$$stage.odb DEF_FILE=build/$(1)/stages/$$$$stage.def \
+	    $$(LAYOUT_RUN) flow/write_def.tcl > build/$(1)/stages/$$$$stage.def.log 2>&1 || exit 1; \
+	done
+	@cp build/$(1)/stages/3_5_place_dp.odb build/$(1)/placed.odb
+	@ODB_FILE=build/$(1)/placed.odb VERILOG_FILE=build/$(1)/placed.v \
+	  $$(LAYOUT_RUN) flow/write_netlist.tcl > build/$(1)/stages/placed.v.log 2>&1 \
+	  || { tail -20 build/$(1)/stages/placed.v.log; exit 1; }
+	@cp build/$(1)/stages/3_5_place_dp.def build/$(1)/placed.def
+	@cat build/$(1)/reports/place_summary.txt
+
+build/$(1)/placed.v build/$(1)/placed.odb: build/$(1)/placed.def
+	@true
+
+place-$(1): build/$(1)/placed.def
+
+check-floorplan-$(1): build/$(1)/placed.def
+	@CHECK_LEVEL=$(1) CHECK_DEF=build/$(1)/placed.def CHECK_CONFIG=flow/$(1)/config.mk \
+	  CHECK_LEFS="$$(LAYOUT_LEFS) $$($(1)_VIEW_LEFS)" \
+	  $$(LAYOUT_VIEWER) scripts/check_floorplan.tcl
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# Abstracts of a placed partition: its LEF, written with the slow view,
+# and a Liberty view per corner, each corner in a session of its own
+define layout_view
+build/$(1)/views/$(1)_$(2).lib: build/$(1)/placed.def build/$(1)/views.sha256
+	@mkdir -p $$(@D)
+	@echo "Abstract of $(1) at the $(2) corner"
+	@env DESIGN_NAME=$(1) PLATFORM_DIR=$$(LAYOUT_KIT) LEVEL_SDC=$$(abspath $$($(1)_SDC)) \
+	  ABSTRACT_LEFS="$$(LAYOUT_LEFS)" ABSTRACT_LIBS="$$(call layout_corner_libs,$(3))" \
+	  ABSTRACT_ODB=build/$(1)/placed.odb ABSTRACT_CORNER=$(2) ABSTRACT_LIB=$$@ \
+	  $$(if $$(filter slow,$(2)),ABSTRACT_LEF=build/$(1)/views/$(1).lef) \
+	  $$(LAYOUT_RUN) flow/abstract.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+endef
+$(foreach level,$(LAYOUT_PARTITIONS),$(foreach pair,$(LAYOUT_CORNERS),$(eval \
+  $(call layout_view,$(level),$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))))
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval build/$(level)/views/$(level).lef: build/$(level)/views/$(level)_slow.lib))
+
+build/%/views.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/abstract.tcl $($*_SDC) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The top places the partitions' abstracts
+readout_top_VIEW_LEFS = $(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/views/$(level).lef)
+readout_top_VIEW_LIBS = $(foreach level,$(LAYOUT_PARTITIONS),$(foreach pair,$(LAYOUT_CORNERS),\
+  build/$(level)/views/$(level)_$(firstword $(subst :, ,$(pair))).lib))
+build/readout_top/layout.sha256: $(readout_top_VIEW_LEFS) $(readout_top_VIEW_LIBS)
+readout_top_LAYOUT_INPUTS += $(readout_top_VIEW_LEFS) $(readout_top_VIEW_LIBS)
+
+# Continuous integration: the bank slice placed, with the flow's checks at
+# the floorplan and after global placement, then held to the floorplan
+# and scan targets. Equivalence takes the placed netlist.
+ci-place: place-bank_slice
+
+eqcheck_netlist_bank_slice := build/bank_slice/placed.v
+
+ci-floorplan: check-floorplan-bank_slice
+
+# Pictures of the placed levels for the documents
+define layout_image
+doc/images/$(1).png: build/$(1)/placed.def
+	@mkdir -p doc/images
+	@IMAGE_LEFS="$$(LAYOUT_LEFS) $$($(1)_VIEW_LEFS)" IMAGE_DEF=build/$(1)/placed.def \
+	IMAGE_RESOLUTION=0.25 IMAGE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	  $$(LAYOUT_VIEWER) flow/image.tcl > build/$(1)/stages/image.log 2>&1 \
+	  || { tail -20 build/$(1)/stages/image.log; exit 1; }
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_image,$(level))))
+
+layout-images: $(foreach level,$(LAYOUT_LEVELS),doc/images/$(level).png)
