@@ -168,7 +168,7 @@ early-%: build/%/early/pass
 	@true
 
 # Continuous integration
-ci-eqcheck:
+ci-eqcheck ci-equivalence:
 	@$(MAKE) --no-print-directory eqcheck-$(main_partition) NETLIST=$(eqcheck_netlist_$(main_partition))
 
 ci-early-%: early-%
@@ -176,4 +176,4 @@ ci-early-%: early-%
 
 ci-flow: $(foreach level,$(levels),synth-$(level) eqcheck-$(level) early-$(level)) counts $$(ci_layout)
 
-.PHONY: counts ci-eqcheck ci-flow
+.PHONY: counts ci-eqcheck ci-equivalence ci-flow
