@@ -16,7 +16,7 @@ STEPS = [
     ("function_bank_slice", "ci-bench-bank_slice", 1800),
     ("function_formatter", "ci-bench-formatter", 1800),
     ("place_bank_slice", "ci-place", 2400),
-    ("equivalence_bank_slice", "ci-eqcheck", 1800),
+    ("equivalence_bank_slice", "ci-equivalence", 1800),
     ("floorplan_bank_slice", "ci-floorplan", 600),
     ("early_bank_slice", "ci-early-bank_slice", 1200),
     ("early_formatter", "ci-early-formatter", 1200),
