@@ -1,0 +1,220 @@
+// AXI4 read rules and the engine's own read rules on one memory port
+module mem_port_checker
+  import readout_tb_pkg::*;
+#(
+  parameter int CHANNEL = 0
+)
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         arvalid,
+  input  logic         arready,
+  input  logic [31:0]  araddr,
+  input  logic [4:0]   arid,
+  input  logic [7:0]   arlen,
+  input  logic         rvalid,
+  input  logic         rready,
+  input  logic [4:0]   rid,
+  input  logic         rlast
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int MAX_OUTSTANDING = 17;
+
+  int outstanding = 0;
+  int quiet_edges = 0;
+  int descriptor_reads = 0;
+  logic [31:0] descriptor_address;
+  int bypasses = 0;
+  bit order_known = 0;
+  logic [3:0] oldest_id;
+  logic [15:0] issued_ahead;
+  logic [16:0] open_row [16];
+  bit open_row_valid [16];
+  int outstanding_by_id [17];
+  int reads = 0;
+  bit reset_done = 0;
+  bit in_reset = 0;
+  bit held = 0;
+  logic [31:0] held_addr;
+  logic [4:0] held_id;
+  logic [7:0] held_len;
+
+  function automatic string port_name();
+    return $sformatf("mem%0d", CHANNEL);
+  endfunction
+
+  // Every line of a data read belongs to a segment of the running pass
+  function automatic bit covered_by_segment(logic [31:0] line);
+    logic [127:0] record;
+    logic [31:0] start;
+    logic [31:0] span;
+    logic [32:0] stop;
+    for (int s = 0; s < pass_segments(current_pass); s++) begin
+      record = record_word(current_pass, s, 1);
+      if (int'(record[65:64]) == CHANNEL) begin
+        start = record[31:0];
+        span = (record[63:32] + 32'd31) & ~32'd31;
+        stop = {1'b0, start} + {1'b0, span};
+        if (line >= start && {1'b0, line} < stop)
+          return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_address(logic [31:0] address, logic [4:0] id, logic [7:0] length);
+    int beats;
+    logic [32:0] stop;
+    beats = int'(length) + 1;
+    stop = {1'b0, address} + 33'(16 * beats);
+    if ($isunknown({address, id, length}))
+      fail($sformatf("%s read with unknown araddr, arid or arlen", port_name()));
+    if (length > 8'd31)
+      fail($sformatf("%s arlen %0d is above 31", port_name(), length));
+    if (address[4:0] != 0)
+      fail($sformatf("%s araddr %h is not a multiple of 32", port_name(), address));
+    if (int'(address[10:0]) + 16 * beats > 2048)
+      fail($sformatf("%s read at %h of %0d beats crosses a 2 KB page", port_name(), address, beats));
+    if (id > 5'd16)
+      fail($sformatf("%s arid %0d is above 16", port_name(), id));
+    if (!pass_active || current_pass < 0) begin
+      fail($sformatf("%s read at %h with no pass running", port_name(), address));
+      return;
+    end
+    if (!pass_participates(current_pass, CHANNEL))
+      fail($sformatf("%s read at %h in a single-channel pass of channel %0d",
+                     port_name(), address, pass_channel(current_pass)));
+    if (outstanding >= MAX_OUTSTANDING)
+      fail($sformatf("%s has more than %0d reads outstanding", port_name(), MAX_OUTSTANDING));
+    if (id == 5'd16) begin
+      if (!in_index(current_pass, CHANNEL, address) || stop > index_end(current_pass, CHANNEL))
+        fail($sformatf("%s descriptor read at %h of %0d beats is outside the index %h to %h",
+                       port_name(), address, beats, index_start(current_pass, CHANNEL),
+                       index_end(current_pass, CHANNEL)));
+      if (outstanding_by_id[16] != 0)
+        fail($sformatf("%s descriptor burst at %h issued while the burst at %h is outstanding, expected one at a time",
+                       port_name(), address, descriptor_address));
+      descriptor_address = address;
+      expect_next_burst(address, beats);
+    end else begin
+      if (outstanding_by_id[id] != 0)
+        fail($sformatf("%s read ID %0d reused while its earlier read is outstanding", port_name(), id));
+      if (beats % 2 != 0)
+        fail($sformatf("%s data read at %h has an odd beat count %0d", port_name(), address, beats));
+      for (int line = 0; line < beats / 2; line++)
+        if (!covered_by_segment(address + 32'(32 * line)))
+          fail($sformatf("%s data read at %h of %0d beats reaches line %h outside every segment",
+                         port_name(), address, beats, address + 32'(32 * line)));
+      check_order(address, id);
+    end
+  endfunction
+
+  // Descriptor bursts walk the index from its base, 16 beats each, the last
+  // one shorter
+  function automatic void expect_next_burst(logic [31:0] address, int beats);
+    logic [31:0] expected_address;
+    int expected_beats;
+    expected_address = index_start(current_pass, CHANNEL) + 32'(256 * descriptor_reads);
+    expected_beats = index_count(current_pass, CHANNEL) - 16 * descriptor_reads;
+    if (expected_beats > 16)
+      expected_beats = 16;
+    if (address != expected_address || beats != expected_beats)
+      fail($sformatf("%s descriptor burst %0d at %h of %0d beats, expected %h of %0d beats",
+                     port_name(), descriptor_reads, address, beats, expected_address, expected_beats));
+    descriptor_reads++;
+  endfunction
+
+  // Data reads take IDs 0 to 15 in the order they are planned, so the oldest
+  // read not yet issued is known from the IDs seen so far. The first data
+  // read of a pass finds no open row and must be the oldest. A read issued
+  // ahead of the oldest must hit the open row of its bank (the row of the
+  // last read issued to that bank), never with strict_age, and counts as
+  // a bypass.
+  function automatic void check_order(logic [31:0] address, logic [4:0] id);
+    logic [3:0] bank;
+    int distance;
+    bank = address[14:11];
+    if (!order_known) begin
+      order_known = 1;
+      oldest_id = id[3:0];
+      issued_ahead = '0;
+    end
+    distance = int'(4'(id[3:0] - oldest_id));
+    if (distance != 0) begin
+      if (!open_row_valid[bank] || open_row[bank] != address[31:15])
+        fail($sformatf("%s read ID %0d at %h (bank %0d, row %h) issued ahead of the oldest read, ID %0d, without a row hit",
+                       port_name(), id, address, bank, address[31:15], oldest_id));
+      if ((pass_control(current_pass) & 32'h100) != 0)
+        fail($sformatf("%s read ID %0d issued ahead of the oldest read, ID %0d, with strict_age set",
+                       port_name(), id, oldest_id));
+      bypasses++;
+      issued_ahead[distance] = 1;
+    end else begin
+      oldest_id++;
+      while (issued_ahead[1]) begin
+        issued_ahead = issued_ahead >> 1;
+        oldest_id++;
+      end
+      issued_ahead = issued_ahead >> 1;
+    end
+    open_row[bank] = address[31:15];
+    open_row_valid[bank] = 1;
+  endfunction
+
+  function automatic void begin_pass();
+    descriptor_reads = 0;
+    bypasses = 0;
+    order_known = 0;
+    for (int b = 0; b < 16; b++)
+      open_row_valid[b] = 0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (reset_done && $isunknown({arvalid, rready}))
+      fail($sformatf("%s arvalid or rready is unknown after reset", port_name()));
+    if ((in_reset || quiet_edges > 0) && (arvalid !== 1'b0 || rready !== 1'b0))
+      fail($sformatf("%s arvalid or rready is high %s core_rst_n", port_name(),
+                     in_reset ? "after an edge with" : "within five edges of releasing"));
+    in_reset <= !rst_n;
+    if (rst_n && in_reset)
+      reset_done <= 1;
+    if (!rst_n)
+      quiet_edges <= 5;
+    else if (quiet_edges > 0)
+      quiet_edges <= quiet_edges - 1;
+    if (!rst_n) begin
+      held <= 0;
+      outstanding = 0;
+      for (int k = 0; k < 17; k++)
+        outstanding_by_id[k] = 0;
+    end else begin
+      // A request is held unchanged until it is taken
+      if (held && !arvalid)
+        fail($sformatf("%s arvalid fell before arready", port_name()));
+      if (held && arvalid && (araddr !== held_addr || arid !== held_id || arlen !== held_len))
+        fail($sformatf("%s read request changed before arready: %h/%0d/%0d, was %h/%0d/%0d",
+                       port_name(), araddr, arid, arlen, held_addr, held_id, held_len));
+      held <= arvalid && !arready;
+      held_addr <= araddr;
+      held_id <= arid;
+      held_len <= arlen;
+
+      if (rvalid && rready && rlast) begin
+        outstanding--;
+        if (rid <= 5'd16)
+          outstanding_by_id[rid]--;
+      end
+      if (arvalid && arready) begin
+        check_address(araddr, arid, arlen);
+        outstanding++;
+        if (arid <= 5'd16)
+          outstanding_by_id[arid]++;
+        reads++;
+      end
+    end
+  end
+
+endmodule
