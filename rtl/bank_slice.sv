@@ -278,6 +278,7 @@ module bank_slice
     .read_line      (read_line),
     .read_lines_m1  (read_lines_m1),
     .read_id        (read_id),
+    .data_beat      (r_valid_q && (r_id_q != DESC_ID)),
     .desc_req_valid (desc_req_valid),
     .desc_req_addr  (desc_req_addr),
     .desc_req_len   (desc_req_len),

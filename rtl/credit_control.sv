@@ -15,6 +15,7 @@ module credit_control
   input  logic                                    pass_start,
   input  logic                                    flush,
   input  logic                                    end_request,
+  input  logic                                    single_pass,
 
   // Tokens and credits
   input  logic [CHANNELS-1:0]                     line_avail,
@@ -92,9 +93,23 @@ module credit_control
   logic [PACE_W-1:0]       pace_kept;
   logic [PACE_W-1:0]       pace_spent;
 
+  // Back-to-back credits
+  // Drains of one slice in consecutive cycles block its return-buffer
+  // writes, so its channel stalls and restarts with its skid empty. We
+  // allow them only in a merged pass, where the slice refills during the
+  // other slices' segments, and once the rest of its segment is written.
+  // Otherwise every other cycle is left for a write.
+  logic                    repeat_credit;
+  logic                    burst_q;
+  logic [TOKEN_W-1:0]      current_tokens;
+  logic [TOKEN_W-1:0]      next_tokens;
+
+  assign repeat_credit = |(line_credit & current_select);
+
   // Segments taken before an abort are still sent in full, so an abort
   // changes nothing here.
-  assign credit = current_valid & (|(current_select & has_token)) & space_ok & pace_ok;
+  assign credit = current_valid & (|(current_select & has_token)) & space_ok & pace_ok
+                & (burst_q | ~repeat_credit);
   assign spend = credit ? current_select : '0;
   assign promote = next_valid & next_ready & header_free
                  & (~current_valid | (credit & current_last));
@@ -154,6 +169,29 @@ module credit_control
         has_token[s] <= tokens[s] > TOKEN_W'(1);
       end
     end
+  end
+
+  // Whole segment written
+  // Tokens only fall with the credits that also count the segment down,
+  // so once the tokens cover the rest of the segment they keep covering
+  // it. At a promote a spend from the same slice may still be on its way,
+  // so the next segment needs one token more than its lines.
+  always_comb begin
+    current_tokens = '0;
+    next_tokens = '0;
+    for (int s = 0; s < CHANNELS; s++) begin
+      current_tokens = current_tokens | (tokens[s] & {TOKEN_W{current_select[s]}});
+      next_tokens = next_tokens | (tokens[s] & {TOKEN_W{next_channel == 2'(s)}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || pass_start || flush || single_pass)
+      burst_q <= 1'b0;
+    else if (promote)
+      burst_q <= LINE_COUNT_W'(next_tokens) > next_lines;
+    else if (current_valid && LINE_COUNT_W'(current_tokens) >= current_remaining)
+      burst_q <= 1'b1;
   end
 
   // Staging space and pace

@@ -66,6 +66,7 @@ module formatter
   logic                    pass_start;
   logic                    flush;
   logic                    end_request;
+  logic                    single_pass;
 
   // Next segment, picked by the merge
   logic                    next_valid;
@@ -130,6 +131,7 @@ module formatter
     .pass_start    (pass_start),
     .flush         (flush),
     .end_request   (end_request),
+    .single_pass   (single_pass),
     .next_valid    (next_valid),
     .next_channel  (next_channel),
     .next_ts       (next_ts),
@@ -144,6 +146,7 @@ module formatter
     .pass_start      (pass_start),
     .flush           (flush),
     .end_request     (end_request),
+    .single_pass     (single_pass),
     .line_avail      (line_avail),
     .line_credit     (line_credit),
     .next_valid      (next_valid),

@@ -32,6 +32,7 @@ module merge
   output logic                          pass_start,
   output logic                          flush,
   output logic                          end_request,
+  output logic                          single_pass,
 
   // Next segment
   output logic                          next_valid,
@@ -102,12 +103,14 @@ module merge
       aborting <= 1'b0;
       hold <= '0;
       participants <= '0;
+      single_pass <= 1'b0;
       end_request <= 1'b0;
     end else if (start_q) begin
       pass_active <= 1'b1;
       aborting <= 1'b0;
       hold <= START_HOLD;
       participants <= single_q ? CHANNELS'(1) << channel_q : '1;
+      single_pass <= single_q;
       end_request <= 1'b0;
     end else begin
       if (abort_q)

@@ -3,7 +3,8 @@
 // written at insertion lets a pick update those bits without comparing
 // addresses, so the pick is an age-matrix select over registered bits.
 // The picked slot is registered and launched on the read address port the
-// next cycle that the port may take it, after any descriptor burst.
+// next cycle that the port may take it, after any descriptor burst, and
+// only while few enough data beats are outstanding at the controller.
 module read_scheduler
   import readout_pkg::*;
 (
@@ -20,6 +21,9 @@ module read_scheduler
   input  logic [ADDR_W-6:0]    read_line,
   input  logic [3:0]           read_lines_m1,
   input  logic [3:0]           read_id,
+
+  // Data beats arriving at the slice's input flops
+  input  logic                 data_beat,
 
   // Descriptor bursts
   input  logic                 desc_req_valid,
@@ -45,6 +49,16 @@ module read_scheduler
   localparam int ROW_POS     = ROW_LSB - 5;
   localparam int BANKS       = 1 << BANK_W;
 
+  // The controller may return the reads that it holds in any order, and
+  // the return buffer drains in order, so every read held there can delay
+  // the oldest. We keep at most 128 data beats (four 512 B reads)
+  // outstanding, which still keeps the channel busy through about 90
+  // cycles of controller latency. A read is launched only while there is
+  // room left for the longest burst.
+  localparam int OUTSTANDING_BEATS = 4 * 2 * MAX_BURST_LINES;
+  localparam int LAUNCH_LIMIT      = OUTSTANDING_BEATS - 2 * MAX_BURST_LINES;
+  localparam int OUTSTANDING_W     = $clog2(OUTSTANDING_BEATS + 1);
+
   // Place of the pair (i, j), i < j, in the upper triangle
   function automatic int pair(input int i, input int j);
     return i * SLOTS - (i * (i + 1)) / 2 + (j - i - 1);
@@ -63,6 +77,7 @@ module read_scheduler
 
   logic [SLOTS-1:0] grant_q;
   logic             grant_valid_q;
+  logic             launch_room_q;
   logic             force_oldest_q;
   logic             bypass_q;
 
@@ -119,7 +134,7 @@ module read_scheduler
   logic [SLOTS-1:0] grant;
 
   assign launch_desc = ar_may_send && desc_req_valid;
-  assign launch_read = ar_may_send && !desc_req_valid && grant_valid_q;
+  assign launch_read = ar_may_send && !desc_req_valid && grant_valid_q && launch_room_q;
   assign pick        = (!grant_valid_q || launch_read) && (queued_q != '0);
   assign use_hit     = any_hit && !force_oldest_q;
   assign grant       = pick ? (use_hit ? oldest_hit : oldest) : '0;
@@ -301,6 +316,26 @@ module read_scheduler
       grant_line     = grant_line     | ({LINE_ADDR_W{grant_q[i]}} & line_q[i]);
       grant_lines_m1 = grant_lines_m1 | ({4{grant_q[i]}} & lines_m1_q[i]);
       grant_id       = grant_id       | ({4{grant_q[i]}} & id_q[i]);
+    end
+  end
+
+  // Data beats outstanding at the controller
+  logic [5:0]               grant_beats;
+  logic [OUTSTANDING_W-1:0] outstanding_q;
+  logic [OUTSTANDING_W-1:0] outstanding_next;
+
+  assign grant_beats      = {{1'b0, grant_lines_m1} + 5'd1, 1'b0};
+  assign outstanding_next = outstanding_q
+                          + (launch_read ? OUTSTANDING_W'(grant_beats) : '0)
+                          - OUTSTANDING_W'(data_beat);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      outstanding_q <= '0;
+      launch_room_q <= 1'b0;
+    end else begin
+      outstanding_q <= outstanding_next;
+      launch_room_q <= (outstanding_next <= OUTSTANDING_W'(LAUNCH_LIMIT));
     end
   end
 

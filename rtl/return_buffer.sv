@@ -114,10 +114,10 @@ module return_buffer
       beats_q      <= '0;
       rready_q     <= 1'b1;
     end else begin
-      // Ready falls once three beats are held. The beat already on the
-      // pin and the four that the round trip delivers then fill the
-      // eight-beat skid exactly.
-      rready_q <= (beats_next <= SKID_CNT_W'(2));
+      // Ready falls once four beats are held. The round trip from this
+      // flop through the top's pin flop and back to our input flop still
+      // delivers four beats, so the skid never holds more than seven.
+      rready_q <= (beats_next < SKID_CNT_W'(R_SKID_DEPTH - R_SKID_RESERVE));
       beats_q  <= beats_next;
       pairs_q  <= pairs_q + (SKID_PTR_W + 1)'(odd_beat) - (SKID_PTR_W + 1)'(write);
       if (data_beat) begin
