@@ -262,6 +262,14 @@ to that bank in this pass (none after start). With ``strict_age`` set, it
 always issues the oldest read. An issue that passes over the oldest read
 is a bypass event: it pulses ``bypass`` and is counted.
 
+The scheduler issues a data read only while at most 96 data beats are
+outstanding, so never more than 128 are. The controller may return what it
+holds in any order, while the return buffer drains in order, so without
+this limit the read that the next segment needs could come back behind
+fifteen others (stalls of over 200 cycles were seen in the bench). The
+limit is a registered bit and stays off the one-cycle pick. Descriptor
+reads are not counted.
+
 Every read has ``arlen`` = 2 x lines - 1 (beats of 16 B), so every burst has
 an even number of beats.
 
@@ -559,7 +567,7 @@ The header lane is an output beat like any other. For a segment of *S*
 bytes the stream carries *S*/8 + 1 lanes, while the credits bring *S*/32
 lines of four lanes. With credits one a cycle, the input would run one
 lane per segment ahead of the output. The header lanes are charged against
-staging space, and the write-side count under Staging makes the merge skip
+staging space, and the lane bucket under Staging makes the merge skip
 one credit cycle in every 65 lanes at 512 B. The output runs at one beat a
 cycle, of which segment data is 32 x 512 / 520 = 31.5 B.
 
@@ -583,6 +591,14 @@ segment   beats        cycles       utilization
 32 KB     1,024.25     1,792        57.2%
 64 KB     2,048.25     3,840        53.3%
 ========= ============ ============ ============
+
+A slice gets credits in consecutive cycles only in a merged pass, and only
+once every remaining line of its segment is written. Otherwise its credits
+come a cycle apart, which leaves a write cycle free between two drains.
+Without that gap a run of drains blocks the slice's writes, the read-data
+skid fills and ``rready`` falls, and when the run ends the skid empties
+before new beats arrive, so SRAM cycles are lost that the single-channel
+pass and the tail of a large segment cannot spare.
 
 The single-port SRAMs set this bound as much as the channel does. A line
 written during the segment's turn costs a write cycle as well as its drain
@@ -923,6 +939,13 @@ There are 16 scan chains: three in each slice, two in the formatter, and
 two in the top (one on each clock). They are stitched by location after
 the first global placement. In ``shift`` mode both clock ports carry a
 10 ns scan clock and ``scan_en`` is high.
+
+Every scan port is registered in the top next to its pin, like the other
+ports, so each partition chain (0 to 11 in the slices, three each in
+channel order, and 12 and 13 in the formatter) gains one flop at each end.
+The top's own chains, 14 on ``core_clk`` and 15 on ``cfg_clk``, begin and
+end in such a pair of flops, and the top's other flops of that clock are
+stitched between the two.
 
 Spare groups of scan flops, NAND, NOR, AOI, OAI, XOR, inverters and
 buffers, with tied inputs, make up at least 2% of each level's cell area,
