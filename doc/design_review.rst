@@ -157,7 +157,7 @@ by their ``+test`` value (specification, Verification).
        segment has no lane at all. No beat is left to carry ``tlast``.
      - serious
      - The pass ends with one beat with ``tkeep`` zero and ``tlast``.
-     - single, malformed
+     - timestamps (an empty pass, a pass ending exactly on a beat), abort
    * - R17
      - At full output rate the staging SRAM pair takes one write while it
        gives one read each cycle. With 512 B segments the input brings 65
@@ -165,9 +165,9 @@ by their ``+test`` value (specification, Verification).
        output keeps up, so the surplus gathers in front of staging and
        overflows the write-side FIFO after about eight segments.
      - serious
-     - The merge also counts lanes charged but not yet written to staging
-       and holds a credit that would take that count above about 44 lanes
-       (specification, Staging).
+     - Credits are also paced by a lane bucket that refills by four lanes a
+       cycle and holds nine, so lanes never come in faster than they
+       leave (specification, Staging).
      - workload
    * - R18
      - Abort while slice 1, none of whose segments has been taken, plans a
