@@ -996,3 +996,40 @@ both_resets      Both resets at their minimum lengths from a random start
 timestamps       Deltas just under, at and above 2^32, and equal timestamps
                  within and across channels.
 ================ =============================================================
+
+Model checks
+~~~~~~~~~~~~
+
+The ordering rules were model-checked in Murphi before their RTL was
+written (``make model``, outside CI). One model steps one slice's read
+messages: the planner reserving lines in ring order and IDs in turn, a
+scheduler that may issue any queued read, a controller that returns reads
+in any order with each read's beats back to back, and the return buffer
+pairing beats by ID and beat count and draining in order. With three IDs
+and six lines it checks that no line is written twice before its drain,
+that no ID is reused while outstanding, that every drained line holds the
+data its reservation expects, and that the buffer can always empty. It
+leaves out error responses, ``rready`` and more than one descriptor read.
+
+The other model steps two slices, the spine and the formatter one edge at
+a time with every register of the contracts above, at the full credit
+latency of 6 and a staging space of nine lanes, with at most three
+segments a pass. It checks that every arriving line lands in its own
+segment, that staging never overflows or leaks, that segments leave in
+timestamp order with the lower channel first, and that no state is stuck.
+It leaves out liveness (the checker did not finish it in six minutes),
+which the deadlock check stands in for because every step of a pass uses
+up one of a bounded number of events.
+
+The credit model showed that a first credit checked against four free
+lanes alone can overflow staging when its header and timestamp lanes are
+charged, which is why a credit now needs six free lanes (Merge and
+credits). It also showed that staging must hold at least nine lanes, far
+below the 512 it has. Writing the models settled three rules that are now
+part of this specification: a short last line is charged only the lanes it
+brings, lanes that ``tkeep`` leaves out are zero, and the announcement tag
+toggles at the edge at which the slice's outputs first show the state after
+a take. The counterexamples of the seeded faults are listed with their
+directed tests in the models' own notes, and the testbench covers each one
+(ordering in every run, staging overflow in workload and backpressure,
+ties in timestamps).
