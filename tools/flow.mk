@@ -112,7 +112,9 @@ build/%/eqcheck/pass: build/%/stamp/eqcheck.sha256 $$(call eqcheck_netlist,$$*)
 	        s/\boutput\s+((?:\[[^\]]*\]\s*)?)scan_out\s*;/wire $$1scan_out;/' \
 	        $(call eqcheck_netlist,$*) > $(@D)/in/netlist.v; \
 	else cp $(call eqcheck_netlist,$*) $(@D)/in/netlist.v; fi
-	@if [ -d $(dir $(call eqcheck_netlist,$*))stages ]; then cp -r $(dir $(call eqcheck_netlist,$*))stages $(@D)/in/stages; fi
+	@# The hints are synthesis's stages, also for a netlist from the layout,
+	@# whose folder holds the layout's own stages.
+	@cp -r build/$*/synth/stages $(@D)/in/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	   echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
