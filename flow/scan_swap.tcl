@@ -46,6 +46,55 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Scan port flops
+# The top registers every scan port next to its pin, so a partition's chain
+# passes through a flop of the top at each end. The flops that take a
+# scan_in port or a partition's scan_out get their data net on their scan
+# input as well: they shift as in functional mode, and the stitcher leaves
+# them alone. The flop by the scan_out pin of one of the top's own chains
+# takes its data from the flop by scan_in, so its scan input stays open for
+# the stitcher, which ends that chain in it.
+proc data_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      lappend found {*}[data_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend port_nets [$bterm getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match scan_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend port_nets [$iterm getNet]
+    }
+  }
+}
+set port_flops 0
+foreach net $port_nets {
+  foreach flop [data_loads $net] {
+    [$flop findITerm SI] connect [[$flop findITerm D] getNet]
+    incr port_flops
+  }
+}
+
 # Clock gates keep their test enable on scan_en
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -56,4 +105,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-utl::info FLW 901 "Scan: $swapped flops swapped to SDFH"
+utl::info FLW 901 "Scan: $swapped flops swapped to SDFH, $port_flops of them scan port flops"

@@ -46,7 +46,8 @@ module byte_counter #(
   end
 
   event_counter #(
-    .WIDTH (WIDTH - LOW_W)
+    .WIDTH (WIDTH - LOW_W),
+    .LOW_W ((WIDTH - LOW_W) / 2)
   ) u_high (
     .clk     (clk),
     .rst_n   (rst_n),

@@ -96,6 +96,12 @@ module readout_ctrl
   logic                done_pulse;
   logic                error_pulse;
   logic                config_clk;
+  logic [CHANNELS-1:0] drop_step;
+  logic [CHANNELS-1:0] malformed_step;
+  logic [CHANNELS-1:0] read_error_step;
+  logic [CHANNELS-1:0] bypass_step;
+  logic                segment_step;
+  logic [SEG_LEN_W-1:0] byte_step;
 
   // Requests from cfg_clk
   // A cfg pulse spans two core cycles, so only its first cycle is taken.
@@ -248,6 +254,30 @@ module readout_ctrl
     end
   end
 
+  // Counter steps
+  // The events arrive from the spine stages and the formatter's stage, far
+  // from here, so each is registered beside its counter before it reaches
+  // the counter's gate and sum. A count then follows its event one cycle
+  // later, still well before busy falls, because the last event of a pass
+  // is several stages ahead of its tlast beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_step <= '0;
+      malformed_step <= '0;
+      read_error_step <= '0;
+      bypass_step <= '0;
+      segment_step <= 1'b0;
+      byte_step <= '0;
+    end else begin
+      drop_step <= slice_drop;
+      malformed_step <= slice_malformed;
+      read_error_step <= slice_read_error;
+      bypass_step <= slice_bypass;
+      segment_step <= seg_valid;
+      byte_step <= seg_valid ? seg_len : '0;
+    end
+  end
+
   // Channel counters
   for (genvar n = 0; n < CHANNELS; n++) begin : g_channel
     event_counter u_drop (
@@ -255,7 +285,7 @@ module readout_ctrl
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .clear   (start_take),
-      .step    (slice_drop[n]),
+      .step    (drop_step[n]),
       .count   (drop_count[n])
     );
 
@@ -264,7 +294,7 @@ module readout_ctrl
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .clear   (start_take),
-      .step    (slice_malformed[n]),
+      .step    (malformed_step[n]),
       .count   (malformed_count[n])
     );
 
@@ -273,7 +303,7 @@ module readout_ctrl
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .clear   (start_take),
-      .step    (slice_read_error[n]),
+      .step    (read_error_step[n]),
       .count   (error_count[n])
     );
 
@@ -282,7 +312,7 @@ module readout_ctrl
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .clear   (start_take),
-      .step    (slice_bypass[n]),
+      .step    (bypass_step[n]),
       .count   (bypass_count[n])
     );
   end
@@ -293,20 +323,22 @@ module readout_ctrl
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (start_take),
-    .step    (seg_valid),
+    .step    (segment_step),
     .count   (pass_segments)
   );
 
+  // The low half is as narrow as a segment's length allows, which keeps
+  // its sum well inside the cycle.
   byte_counter #(
     .WIDTH  (48),
-    .LOW_W  (20),
+    .LOW_W  (SEG_LEN_W),
     .STEP_W (SEG_LEN_W)
   ) u_bytes (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .clear   (start_take),
-    .step    (seg_valid ? seg_len : '0),
+    .step    (byte_step),
     .count   (pass_bytes)
   );
 

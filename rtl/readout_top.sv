@@ -235,7 +235,11 @@ module readout_top
   logic [47:0]                           pass_bytes;
 
   // Scan
-  logic                                  unused_scan_in;
+  logic [14:0]                           scan_in_stage;
+  logic [14:0]                           scan_out_stage;
+  logic                                  cfg_scan_in_stage;
+  logic                                  cfg_scan_out_stage;
+  logic [13:0]                           partition_scan_out;
 
   // Reset pipes
   reset_pipe #(
@@ -378,8 +382,8 @@ module readout_top
     .core_clk        (core_clk),
     .rst_n           (core_leaf_rst_n[0]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[2:0]),
-    .scan_out        (scan_out[2:0]),
+    .scan_in         (scan_in_stage[2:0]),
+    .scan_out        (partition_scan_out[2:0]),
     .ctl_start       (slice_ctl_start[0]),
     .ctl_abort       (slice_ctl_abort[0]),
     .ctl_flush       (slice_ctl_flush[0]),
@@ -420,8 +424,8 @@ module readout_top
     .core_clk        (core_clk),
     .rst_n           (core_leaf_rst_n[1]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[5:3]),
-    .scan_out        (scan_out[5:3]),
+    .scan_in         (scan_in_stage[5:3]),
+    .scan_out        (partition_scan_out[5:3]),
     .ctl_start       (slice_ctl_start[1]),
     .ctl_abort       (slice_ctl_abort[1]),
     .ctl_flush       (slice_ctl_flush[1]),
@@ -462,8 +466,8 @@ module readout_top
     .core_clk        (core_clk),
     .rst_n           (core_leaf_rst_n[2]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[8:6]),
-    .scan_out        (scan_out[8:6]),
+    .scan_in         (scan_in_stage[8:6]),
+    .scan_out        (partition_scan_out[8:6]),
     .ctl_start       (slice_ctl_start[2]),
     .ctl_abort       (slice_ctl_abort[2]),
     .ctl_flush       (slice_ctl_flush[2]),
@@ -504,8 +508,8 @@ module readout_top
     .core_clk        (core_clk),
     .rst_n           (core_leaf_rst_n[3]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[11:9]),
-    .scan_out        (scan_out[11:9]),
+    .scan_in         (scan_in_stage[11:9]),
+    .scan_out        (partition_scan_out[11:9]),
     .ctl_start       (slice_ctl_start[3]),
     .ctl_abort       (slice_ctl_abort[3]),
     .ctl_flush       (slice_ctl_flush[3]),
@@ -552,8 +556,8 @@ module readout_top
     .core_clk      (core_clk),
     .rst_n         (core_leaf_rst_n[FORMATTER_LEAF]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[13:12]),
-    .scan_out      (scan_out[13:12]),
+    .scan_in       (scan_in_stage[13:12]),
+    .scan_out      (partition_scan_out[13:12]),
     .ctl_start     (formatter_ctl_start),
     .ctl_abort     (formatter_ctl_abort),
     .ctl_flush     (formatter_ctl_flush),
@@ -736,8 +740,22 @@ module readout_top
     .irq             (reg_irq)
   );
 
-  // The top's own chains 14 and 15 are stitched after synthesis
-  assign scan_out[15:14] = 2'b00;
-  assign unused_scan_in = ^scan_in[15:14];
+  // Scan port flops
+  // Every scan port is registered next to its pin, like the other ports, so
+  // chains 0 to 13 gain one flop in the top at each end of their partition.
+  // The top's own chains, 14 on core_clk and 15 on cfg_clk, start and end in
+  // such a pair, and the flow stitches the top's flops of that clock between
+  // the two.
+  always_ff @(posedge core_clk) begin
+    scan_in_stage <= scan_in[14:0];
+    scan_out_stage <= {scan_in_stage[14], partition_scan_out};
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_scan_in_stage <= scan_in[15];
+    cfg_scan_out_stage <= cfg_scan_in_stage;
+  end
+
+  assign scan_out = {cfg_scan_out_stage, scan_out_stage};
 
 endmodule

@@ -16,7 +16,7 @@ set targets {
               south {mem_*} north {ann_* line_* core_clk rst_n ctl_* sts_* scan_*}}
   formatter  {utilization 54 chains 2 max_layer M6 supply_layer M6 macros 2
               south {ann_* line_* core_clk rst_n ctl_* sts_* scan_*} north {dma_*}}
-  readout_top {chains 2 max_layer M7 supply_layer M9 macros 5 channel 12.0
+  readout_top {chains 2 partition_chains 14 max_layer M7 supply_layer M9 macros 5 channel 12.0
               south {mem*} north {dma_* reg_* core_clk cfg_clk core_rst_n cfg_rst_n}
               west {scan_en scan_in*} east {scan_out*}}
 }
@@ -351,8 +351,9 @@ if {$plain_flops == 0} {
   fail "$plain_flops flops without scan"
 }
 
-# Next element of a chain behind a net: the SI pins and scan outputs that
-# it reaches through buffers and inverters, each with its inversions
+# Next element of a chain behind a net: the SI pins, the scan inputs of
+# partitions and the scan outputs that it reaches through buffers and
+# inverters, each with its inversions
 proc chain_successors {net} {
   set found {}
   set queue [list [list $net 0]]
@@ -375,6 +376,8 @@ proc chain_successors {net} {
       set master [[$inst getMaster] getName]
       if {$pin eq "SI"} {
         lappend found [list flop $inst $inversions]
+      } elseif {[[$inst getMaster] getType] eq "BLOCK" && [string match scan_in* $pin]} {
+        lappend found [list partition $iterm $inversions]
       } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
         lappend queue [list [[$inst findITerm Y] getNet] \
           [expr {$inversions + [string match INV* $master]}]]
@@ -413,7 +416,13 @@ proc clock_port {net} {
   return none
 }
 
+# Each chain from its scan_in port. A partition's chain is held by that
+# partition's own check, so the walk goes on from the partition's scan_out
+# pin of the same bit and counts only the flops of this level. In the top
+# these are the port flops, exactly one at each end, since every top port
+# is registered next to its pin.
 set chains 0
+set partition_chains 0
 set chained 0
 set chain_clocks {}
 foreach bterm [$block getBTerms] {
@@ -426,10 +435,12 @@ foreach bterm [$block getBTerms] {
   set ends_at ""
   set broken ""
   set clocks {}
+  set through {}
+  set before 0
   while {$length < 100000} {
     set next [chain_successors $net]
     if {[llength $next] != 1} {
-      if {$length > 0} {
+      if {$length > 0 || [llength $through] > 0} {
         set broken "[llength $next] successors after $length flops"
       }
       break
@@ -440,6 +451,23 @@ foreach bterm [$block getBTerms] {
       set ends_at $object
       break
     }
+    if {$kind eq "partition"} {
+      set pin [[$object getMTerm] getName]
+      set partition [$object getInst]
+      if {[llength $through] > 0} {
+        set broken "a second partition at [$partition getName]/$pin"
+        break
+      }
+      set through "[$partition getName]/$pin"
+      set before $length
+      set out_pin [$partition findITerm [string map {scan_in scan_out} $pin]]
+      if {$out_pin eq "NULL" || [$out_pin getNet] eq "NULL"} {
+        set broken "[$partition getName] has no connected [string map {scan_in scan_out} $pin]"
+        break
+      }
+      set net [$out_pin getNet]
+      continue
+    }
     incr length
     dict set clocks [clock_port [[$object findITerm CLK] getNet]] 1
     set net [[$object findITerm QN] getNet]
@@ -448,33 +476,66 @@ foreach bterm [$block getBTerms] {
     fail "chain from [$bterm getName] breaks: $broken"
     continue
   }
-  if {$ends_at eq "" || $length == 0} {
+  if {$ends_at eq "" || ($length == 0 && [llength $through] == 0)} {
     continue
   }
-  incr chains
   incr chained $length
   if {[dict size $clocks] == 1 && ![dict exists $clocks none]} {
-    dict set chain_clocks [dict keys $clocks] 1
+    if {[llength $through] == 0} {
+      dict set chain_clocks [dict keys $clocks] 1
+    }
   } else {
     fail "chain [$bterm getName] runs on clocks [dict keys $clocks]"
   }
+  if {[llength $through] > 0} {
+    incr partition_chains
+    set after [expr {$length - $before}]
+    if {$before == 1 && $after == 1} {
+      pass "chain [$bterm getName] to $ends_at through $through, one port flop at each end"
+    } else {
+      fail "chain [$bterm getName] to $ends_at through $through has $before flops before and $after after the partition, not one each"
+    }
+  } else {
+    incr chains
+  }
   # Every flop gives its value out inverted on QN
   if {($length + $inversions) % 2 == 0} {
-    pass "chain [$bterm getName] to $ends_at: $length flops, ends true"
+    pass "chain [$bterm getName] to $ends_at: $length flops of this level, ends true"
   } else {
     fail "chain [$bterm getName] to $ends_at: $length flops and $inversions inversions, ends inverted"
   }
 }
 if {$chains == [dict get $target chains]} {
-  pass "$chains scan chains"
+  pass "$chains scan chains of this level's own flops"
 } else {
-  fail "$chains scan chains, not [dict get $target chains]"
+  fail "$chains scan chains of this level's own flops, not [dict get $target chains]"
 }
-# The top has one chain on each clock
+set wanted_partition_chains [expr {[dict exists $target partition_chains] ? [dict get $target partition_chains] : 0}]
+set partition_inputs 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+      incr partition_inputs
+    }
+  }
+}
+if {$wanted_partition_chains > 0 || $partition_inputs > 0} {
+  if {$partition_chains == $wanted_partition_chains} {
+    pass "$partition_chains scan chains through partitions"
+  } else {
+    fail "$partition_chains scan chains through partitions, not $wanted_partition_chains"
+  }
+  if {$partition_chains == $partition_inputs} {
+    pass "every partition scan input is on a chain"
+  } else {
+    fail "[expr {$partition_inputs - $partition_chains}] partition scan inputs are on no chain"
+  }
+}
+# The top has one chain of its own on each clock
 if {$level ne "readout_top" || [dict size $chain_clocks] == $chains} {
-  pass "chains on the clocks [dict keys $chain_clocks]"
+  pass "own chains on the clocks [dict keys $chain_clocks]"
 } else {
-  fail "[dict size $chain_clocks] clocks for $chains chains, not one chain per clock"
+  fail "[dict size $chain_clocks] clocks for $chains own chains, not one chain per clock"
 }
 if {$chained == [llength $scan_flops]} {
   pass "every scan flop is on a chain"
