@@ -2,7 +2,7 @@
 package readout_pkg;
 
   // Sort window depth, set from the first placed cell count (12 to 20)
-  localparam int SORT_DEPTH = 18;
+  localparam int SORT_DEPTH = 17;
 
   // Channels and memory ports
   localparam int CHANNELS = 4;
