@@ -38,3 +38,7 @@ ci:
 	python3 scripts/ci.py
 
 .PHONY: model ci-model ci
+
+# The README's small picture of the placed top
+doc/images/readout_top_small.png: doc/images/readout_top.png
+	magick $< -resize 480x $@

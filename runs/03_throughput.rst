@@ -5,13 +5,12 @@ The first complete RTL passed every bench run, but its throughput figures
 fell short of the derivation in the specification (Throughput and latency).
 Figures are from ``signoff run signoff/readout_top.toml --only design,bench``.
 
-================================= ====== ====== ===================
-figure                            before after  target
-================================= ====== ====== ===================
-``bench_stream_utilization_pct``  93.69  99.73  at least 99
-``large_segment_utilization_pct`` 36.65  52.38  about 53 (bound 53.3)
-``single_channel_utilization_pct`` 35.44 49.48  about 50
-================================= ====== ====== ===================
+.. csv-table::
+   :header: figure, before, after, target
+
+   ``bench_stream_utilization_pct``, 93.69, 99.73, at least 99
+   ``large_segment_utilization_pct``, 36.65, 52.38, about 53 (bound 53.3)
+   ``single_channel_utilization_pct``, 35.44, 49.48, about 50
 
 The single-channel pass showed the cause first: one slice did not keep its
 channel's 16 B a cycle. A cycle trace of slice 2 found three causes.

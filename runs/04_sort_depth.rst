@@ -23,4 +23,5 @@ expected drops follow the depth, and all twelve runs pass at 18 (workload
 99.76%).
 
 The sort window's insert compare stays the slice's worst path at both
-depths. The placed count at 18 is in run 05.
+depths. The placed count at 18, and the move to 17 that it led to, are in
+run 05.

@@ -2,18 +2,15 @@ Runs
 ====
 
 One row per run that decided something; each has its record beside this
-table. Slack is setup at SS unless noted, in ps. Cells are placed cells
-without taps, fill, decap or SRAMs (synthesized cells for run 01).
+table (``NN_*.rst``). Slack is setup at SS. Cells are placed cells without
+taps, fill, decap or SRAMs, summed over the four slices, the formatter and
+the top, unless the row says otherwise.
 
-=== =============================== ============== ========== ========= ====== ======== ===== ============
-run what                            stage reached  WNS        TNS       hold   overflow DRC   cells / area
-=== =============================== ============== ========== ========= ====== ======== ===== ============
-01  first synthesis, every level    synthesis      slice +96, n/a       -14    n/a      n/a   102,015 cells
-                                                   fmt +124,             (ideal            (4 x 19,144 +
-                                                   top +77               clocks)           10,820 +
-                                                                                           14,619)
-02  first placement, every level    detailed       slice +72, top       not    not      not   116,430 cells
-                                    placement      fmt +79,   -2,198    run    run      run
-                                                   top -333   before
-                                                   (+23 after repair)
-=== =============================== ============== ========== ========= ====== ======== ===== ============
+.. csv-table::
+   :header: run, what, stage reached, WNS (ps), TNS (ps), hold, overflow, DRC, cells
+
+   01, "first synthesis, every level", synthesis, "slice +96, formatter +124, top +77 (ideal clocks, no wires)", n/a, "-14 (ideal clocks)", n/a, n/a, "102,015 synthesized (4 x 19,144 + 10,820 + 14,619)"
+   02, "first placement, every level", detailed placement, "slice +72, formatter +79, top -333 before repair, +23 after", "top -2,198 before repair", not run, not run, not run, "116,430 placed"
+   03, throughput fix (RTL), bench, n/a, n/a, n/a, n/a, n/a, "workload 93.69 to 99.73%"
+   04, sort-window depth from the placed count, synthesis, "slice -46 at depth 16, -18 at 20 (synthesis's own, ideal clocks)", n/a, n/a, n/a, n/a, "about 300 per entry and slice"
+   05, "depth 17, scan port flops, registered counter events", detailed placement, "slice +75, formatter +79, top -148 before repair, +96 after", "top -332 before repair", not run, not run, not run, "118,469 placed"
