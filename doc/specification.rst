@@ -979,9 +979,14 @@ drops            Runs of descriptors displaced beyond the window, several in
 malformed        Each kind of malformed descriptor among good ones, and a pass
                  in which every descriptor is malformed.
 errors           Error responses on data beats (single lines, coalesced reads,
-                 the last segment of a pass) and on descriptor beats.
+                 the last segment of a pass) and on descriptor beats, and
+                 passes that move one error line over every ring line of
+                 every slice.
 backpressure     Random ``arready``, gaps in ``rvalid``, reads returned out of
-                 order and ``dma_tready`` stalls of 1 to 300 cycles.
+                 order and ``dma_tready`` stalls of 1 to 300 cycles. Later
+                 passes hold each slice's descriptor read at the pins until
+                 its scheduler holds 16 reads, then check every issue of the
+                 drain against the pick rule.
 abort            Abort in mid-segment, between segments, while idle, and while
                  a slice off the stream plans a 64 KB segment, each followed
                  by a pass that must match the model.

@@ -54,7 +54,7 @@ module dma_sink
         else
           stall = 1 + int'(random_below(stream_profile.stall_short_max));
       end
-      tready_next <= stall == 0;
+      tready_next <= stall == 0 && !stream_hold;
     end
   end
 

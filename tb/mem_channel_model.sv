@@ -28,6 +28,7 @@ module mem_channel_model
     logic [4:0]      id;
     logic [31:0]     address;
     int              beats;
+    int              burst;
     longint unsigned ready_cycle;
   } read_t;
 
@@ -39,6 +40,10 @@ module mem_channel_model
 
   logic [16:0] open_row [16];
   bit open_row_valid [16];
+
+  // Descriptor bursts accepted in the pass, for descriptor_hold_from
+  int descriptor_bursts = 0;
+  int burst_serial = -1;
 
   logic [63:0] random_state;
 
@@ -83,6 +88,15 @@ module mem_channel_model
     read.id = arid;
     read.address = araddr;
     read.beats = int'(arlen) + 1;
+    read.burst = 0;
+    if (arid == 5'd16) begin
+      if (burst_serial != pass_serial) begin
+        burst_serial = pass_serial;
+        descriptor_bursts = 0;
+      end
+      descriptor_bursts++;
+      read.burst = descriptor_bursts;
+    end
     bank = araddr[14:11];
     miss = !open_row_valid[bank] || open_row[bank] != araddr[31:15];
     open_row[bank] = araddr[31:15];
@@ -97,13 +111,19 @@ module mem_channel_model
     pending.push_back(read);
   endfunction
 
+  function automatic bit held_back(read_t read);
+    int from;
+    from = descriptor_hold_from[CHANNEL];
+    return read.id == 5'd16 && from > 0 && read.burst >= from;
+  endfunction
+
   // Any ready read may go next, but only the oldest of its ID, so reads of
   // one ID keep their order
   function automatic int pick_read();
     int eligible [$];
     bit blocked [32];
     for (int k = 0; k < pending.size(); k++) begin
-      if (!blocked[pending[k].id] && pending[k].ready_cycle <= cycle)
+      if (!blocked[pending[k].id] && pending[k].ready_cycle <= cycle && !held_back(pending[k]))
         eligible.push_back(k);
       blocked[pending[k].id] = 1;
     end
@@ -157,7 +177,7 @@ module mem_channel_model
       // Address channel
       if (arvalid && arready)
         accept_read();
-      arready_next <= random_percent(memory_profile[CHANNEL].arready_percent);
+      arready_next <= random_percent(memory_profile[CHANNEL].arready_percent) && !ar_hold[CHANNEL];
 
       // Data channel
       if (rvalid && rready) begin

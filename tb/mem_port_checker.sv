@@ -46,23 +46,28 @@ module mem_port_checker
     return $sformatf("mem%0d", CHANNEL);
   endfunction
 
-  // Every line of a data read belongs to a segment of the running pass
-  function automatic bit covered_by_segment(logic [31:0] line);
+  // Lines of this channel's segments in the running pass
+  bit segment_lines [logic [31:0]];
+
+  function automatic void load_segment_lines();
     logic [127:0] record;
-    logic [31:0] start;
-    logic [31:0] span;
-    logic [32:0] stop;
+    logic [31:0] line;
+    int lines;
+    segment_lines.delete();
     for (int s = 0; s < pass_segments(current_pass); s++) begin
       record = record_word(current_pass, s, 1);
       if (int'(record[65:64]) == CHANNEL) begin
-        start = record[31:0];
-        span = (record[63:32] + 32'd31) & ~32'd31;
-        stop = {1'b0, start} + {1'b0, span};
-        if (line >= start && {1'b0, line} < stop)
-          return 1;
+        lines = int'((record[63:32] + 32'd31) >> 5);
+        line = record[31:0];
+        for (int k = 0; k < lines; k++)
+          segment_lines[line + 32'(32 * k)] = 1;
       end
     end
-    return 0;
+  endfunction
+
+  // Every line of a data read belongs to a segment of the running pass
+  function automatic bit covered_by_segment(logic [31:0] line);
+    return segment_lines.exists(line);
   endfunction
 
   function automatic void check_address(logic [31:0] address, logic [4:0] id, logic [7:0] length);
@@ -168,8 +173,106 @@ module mem_port_checker
     descriptor_reads = 0;
     bypasses = 0;
     order_known = 0;
+    drain_armed = 0;
     for (int b = 0; b < 16; b++)
       open_row_valid[b] = 0;
+    load_segment_lines();
+  endfunction
+
+  // Queue drain. The test arms this when it opens a port whose slice has
+  // filled the scheduler's queue behind a descriptor read held at the pins,
+  // with no data read outstanding. The next sixteen data reads are then
+  // the whole queue and hold every ID, so no read can join them. The first
+  // was picked while it waited alone and must be the oldest. Each later
+  // one must be the pick among those still waiting: the oldest whose row
+  // is open, else the oldest.
+  localparam int QUEUE_READS = 16;
+
+  bit drain_armed = 0;
+  int drains_checked = 0;
+  logic [3:0] drain_oldest;
+  bit drain_oldest_known;
+  logic [16:0] drain_row [16];
+  bit drain_row_valid [16];
+  logic [31:0] drain_address [$];
+  logic [3:0] drain_id [$];
+
+  function automatic void arm_drain();
+    if (outstanding != outstanding_by_id[16])
+      fail($sformatf("%s queue drain armed with %0d data reads outstanding",
+                     port_name(), outstanding - outstanding_by_id[16]));
+    drain_armed = 1;
+    drain_oldest_known = order_known;
+    drain_oldest = oldest_id;
+    drain_row = open_row;
+    drain_row_valid = open_row_valid;
+    drain_address.delete();
+    drain_id.delete();
+  endfunction
+
+  function automatic int drain_age(int k);
+    return int'(4'(drain_id[k] - drain_oldest));
+  endfunction
+
+  function automatic bit drain_hit(int k);
+    logic [3:0] bank;
+    bank = drain_address[k][14:11];
+    return drain_row_valid[bank] && drain_row[bank] == drain_address[k][31:15];
+  endfunction
+
+  function automatic string drain_read(int k);
+    return $sformatf("ID %0d at %h (bank %0d, row %h%s)", drain_id[k], drain_address[k],
+                     drain_address[k][14:11], drain_address[k][31:15], drain_hit(k) ? ", row open" : "");
+  endfunction
+
+  function automatic void check_drain();
+    bit seen [16];
+    bit strict;
+    int expected;
+    int oldest;
+    int oldest_hit;
+    strict = (pass_control(current_pass) & 32'h100) != 0;
+    if (!drain_oldest_known)
+      drain_oldest = drain_id[0];
+    for (int k = 0; k < QUEUE_READS; k++) begin
+      if (seen[drain_id[k]])
+        fail($sformatf("%s queue drain: ID %0d issued twice among the sixteen queued reads", port_name(), drain_id[k]));
+      seen[drain_id[k]] = 1;
+    end
+    for (int k = 0; k < QUEUE_READS; k++) begin
+      oldest = -1;
+      oldest_hit = -1;
+      for (int m = k; m < QUEUE_READS; m++) begin
+        if (oldest < 0 || drain_age(m) < drain_age(oldest))
+          oldest = m;
+        if (drain_hit(m) && (oldest_hit < 0 || drain_age(m) < drain_age(oldest_hit)))
+          oldest_hit = m;
+      end
+      expected = (k == 0 || strict || oldest_hit < 0) ? oldest : oldest_hit;
+      if (expected != k)
+        fail($sformatf("%s queue drain: read %0d of %0d issued was %s, expected %s", port_name(), k + 1,
+                       QUEUE_READS, drain_read(k), drain_read(expected)));
+      drain_row[drain_address[k][14:11]] = drain_address[k][31:15];
+      drain_row_valid[drain_address[k][14:11]] = 1;
+    end
+    drains_checked++;
+  endfunction
+
+  function automatic void drain_issue(logic [31:0] address, logic [4:0] id);
+    if (!drain_armed || id == 5'd16)
+      return;
+    drain_address.push_back(address);
+    drain_id.push_back(id[3:0]);
+    if (drain_address.size() == QUEUE_READS) begin
+      drain_armed = 0;
+      check_drain();
+    end
+  endfunction
+
+  function automatic void drain_return(logic [4:0] id);
+    if (drain_armed && id != 5'd16)
+      fail($sformatf("%s queue drain: a data read returned after %0d of the %0d queued reads were issued, so the queue was not full",
+                     port_name(), drain_address.size(), QUEUE_READS));
   endfunction
 
   always @(posedge clk) begin
@@ -203,12 +306,14 @@ module mem_port_checker
       held_len <= arlen;
 
       if (rvalid && rready && rlast) begin
+        drain_return(rid);
         outstanding--;
         if (rid <= 5'd16)
           outstanding_by_id[rid]--;
       end
       if (arvalid && arready) begin
         check_address(araddr, arid, arlen);
+        drain_issue(araddr, arid);
         outstanding++;
         if (arid <= 5'd16)
           outstanding_by_id[arid]++;

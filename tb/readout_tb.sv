@@ -295,6 +295,40 @@ module readout_tb;
     endcase
   endfunction
 
+  function automatic int data_reads_outstanding(int c);
+    case (c)
+      0: return channel[0].u_checker.outstanding - channel[0].u_checker.outstanding_by_id[16];
+      1: return channel[1].u_checker.outstanding - channel[1].u_checker.outstanding_by_id[16];
+      2: return channel[2].u_checker.outstanding - channel[2].u_checker.outstanding_by_id[16];
+      default: return channel[3].u_checker.outstanding - channel[3].u_checker.outstanding_by_id[16];
+    endcase
+  endfunction
+
+  function automatic int descriptor_reads_outstanding(int c);
+    case (c)
+      0: return channel[0].u_checker.outstanding_by_id[16];
+      1: return channel[1].u_checker.outstanding_by_id[16];
+      2: return channel[2].u_checker.outstanding_by_id[16];
+      default: return channel[3].u_checker.outstanding_by_id[16];
+    endcase
+  endfunction
+
+  function automatic int drains_checked(int c);
+    case (c)
+      0: return channel[0].u_checker.drains_checked;
+      1: return channel[1].u_checker.drains_checked;
+      2: return channel[2].u_checker.drains_checked;
+      default: return channel[3].u_checker.drains_checked;
+    endcase
+  endfunction
+
+  function automatic void arm_drains();
+    channel[0].u_checker.arm_drain();
+    channel[1].u_checker.arm_drain();
+    channel[2].u_checker.arm_drain();
+    channel[3].u_checker.arm_drain();
+  endfunction
+
   task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -445,6 +479,7 @@ module readout_tb;
   function automatic void arm_pass(int pass, bit prefix);
     pass_start_cycle = cycle;
     current_pass = pass;
+    pass_serial++;
     pass_active = 1;
     u_scoreboard.begin_pass(pass, prefix);
     channel[0].u_checker.begin_pass();
@@ -681,18 +716,121 @@ module readout_tb;
     set_memory(100, 0, 1, 30, 30, 24, 0);
     set_stream(20, 8, 15, 300);
     run_pass(3, 80000);
+
+    // One line in error in every segment, on each line of the ring in turn
+    moderate_traffic();
+    run_pass(4, 60000);
+    run_pass(5, 60000);
   endtask
 
   // Passes 2 and 3 put row hits behind row misses, and a slow controller
-  // lets the scheduler's queue grow
+  // lets the scheduler's queue grow. The later passes fill every queue.
+  localparam int FILL_PASS = 4;
+
   task automatic test_backpressure();
     heavy_traffic();
     reg_write(REG_IRQ_ENABLE, 32'h3);
-    for (int p = 0; p < pass_count(); p++) begin
+    for (int p = 0; p < FILL_PASS; p++) begin
       if (p == 2)
         set_memory(10, 25, 12, 20, 80, 30, 0);
       run_pass(p, 150000);
     end
+    for (int p = FILL_PASS; p < pass_count(); p++)
+      queue_fill_pass(p);
+  endtask
+
+  // Each slice fills its scheduler's queue behind a descriptor read that
+  // waits at its pins, and the queue then drains in the order that the
+  // checker works out from the pick rule. The stream is held from the
+  // start, so a slice releases segments until its announcement queue is
+  // full and reads them, while the data of its third descriptor burst is
+  // held back. Once every slice is idle, the ports are blocked and the
+  // held data is returned, so the next descriptor read waits at the pins
+  // with no data read beside it. The stream then moves on, and the slices
+  // plan reads into their queues until every read ID is taken.
+  localparam int FILL_HELD_BURST = 3;
+  localparam int FILL_DRAIN_LATENCY = 200;
+
+  task automatic queue_fill_pass(int pass);
+    int reads [4];
+    int drains [4];
+    int quiet;
+    int beats;
+    longint unsigned deadline;
+    set_memory(100, 0, 1, 40, 8, 24, 0);
+    set_stream(0, 1, 0, 1);
+    stream_hold = 1;
+    for (int c = 0; c < 4; c++)
+      descriptor_hold_from[c] = FILL_HELD_BURST;
+    configure(pass);
+    start(pass);
+
+    // Every slice idle, with its held burst the only read outstanding
+    deadline = cycle + 20000;
+    quiet = 0;
+    while (quiet < 100) begin
+      for (int c = 0; c < 4; c++)
+        reads[c] = memory_reads(c);
+      @(posedge core_clk);
+      quiet++;
+      for (int c = 0; c < 4; c++)
+        if (memory_reads(c) != reads[c] || data_reads_outstanding(c) != 0
+            || descriptor_reads_outstanding(c) != 1)
+          quiet = 0;
+      if (cycle > deadline)
+        fail($sformatf("pass %0d: the slices did not settle with their descriptor burst %0d held",
+                       pass, FILL_HELD_BURST));
+    end
+
+    // The next descriptor read of every slice waits at the pins
+    for (int c = 0; c < 4; c++)
+      ar_hold[c] = 1;
+    core_cycles(2);
+    for (int c = 0; c < 4; c++)
+      descriptor_hold_from[c] = 0;
+    deadline = cycle + 2000;
+    while (!(&mem_arvalid)) begin
+      @(posedge core_clk);
+      if (cycle > deadline)
+        fail($sformatf("pass %0d: no read waits at every address port after the held bursts returned", pass));
+    end
+    for (int c = 0; c < 4; c++)
+      if (mem_arid[c] !== 5'd16)
+        fail($sformatf("pass %0d: mem%0d shows read ID %0d at its pins, expected the next descriptor read",
+                       pass, c, mem_arid[c]));
+
+    // The stream runs on until it waits for reads that cannot be issued
+    stream_hold = 0;
+    quiet = 0;
+    while (quiet < 150) begin
+      beats = u_scoreboard.beats;
+      @(posedge core_clk);
+      quiet = u_scoreboard.beats == beats ? quiet + 1 : 0;
+      if (u_scoreboard.ended)
+        fail($sformatf("pass %0d ended while its address ports were blocked", pass));
+    end
+    for (int c = 0; c < 4; c++)
+      if (mem_arvalid[c] !== 1'b1 || mem_arid[c] !== 5'd16)
+        fail($sformatf("pass %0d: mem%0d no longer shows the held descriptor read", pass, c));
+
+    // Reads issued now return only after every queue is empty
+    for (int c = 0; c < 4; c++) begin
+      memory_profile[c].latency_min = FILL_DRAIN_LATENCY;
+      drains[c] = drains_checked(c);
+    end
+    arm_drains();
+    for (int c = 0; c < 4; c++)
+      ar_hold[c] = 0;
+    deadline = cycle + FILL_DRAIN_LATENCY;
+    for (int c = 0; c < 4; c++)
+      while (drains_checked(c) == drains[c]) begin
+        @(posedge core_clk);
+        if (cycle > deadline)
+          fail($sformatf("pass %0d: mem%0d issued fewer than sixteen queued reads", pass, c));
+      end
+    set_memory(100, 0, 1, 40, 8, 24, 0);
+    wait_end(40000);
+    check_results(pass);
   endtask
 
   task automatic abort_pass();
@@ -779,6 +917,24 @@ module readout_tb;
     wait_end(40000);
     check_results(5, 1);
     run_pass(4);
+
+    // Each slice in turn streams a 12 KB segment whose planner is still at
+    // work when the abort comes, and the merge has already taken that
+    // slice's next segment, so the stream ends after it
+    configure(6);
+    for (int target = 0; target < 4; target++) begin
+      start(6, 1);
+      while (!(u_scoreboard.segment == 2 * target && u_scoreboard.lane >= 128) && !u_scoreboard.ended)
+        @(posedge core_clk);
+      if (u_scoreboard.ended)
+        fail($sformatf("pass 6 ended before the abort in segment %0d", 2 * target));
+      abort_pass();
+      wait_end(40000);
+      if (u_scoreboard.segment != 2 * target + 2)
+        fail($sformatf("pass 6 aborted in segment %0d sent %0d segments, expected %0d with the segment taken after it",
+                       2 * target, u_scoreboard.segment, 2 * target + 2));
+      check_results(6, 1);
+    end
   endtask
 
   // A start written while a reset arrives. The caller then expects the pass

@@ -74,11 +74,24 @@ package readout_tb_pkg;
   memory_profile_t memory_profile [4];
   stream_profile_t stream_profile;
 
+  // Directed holds. A controller with ar_hold keeps arready low, and one
+  // with descriptor_hold_from set keeps back the data of that descriptor
+  // burst of the pass and of every later one. stream_hold keeps dma_tready
+  // low.
+  bit ar_hold [4];
+  int descriptor_hold_from [4];
+  bit stream_hold = 0;
+
   // Run state
   logic [127:0] case_words [0:CASE_WORDS-1];
   longint unsigned cycle = 0;
   int current_pass = -1;
+  int pass_serial = 0;
   bit pass_active = 0;
+
+  // Error beats of the current pass, by channel and address
+  bit error_table [logic [33:0]];
+  int error_table_pass = -1;
 
   function automatic void fail(string message);
     $display("BENCH FAIL at core cycle %0d: %s", cycle, message);
@@ -232,16 +245,22 @@ package readout_tb_pkg;
     return fill_beat(channel, address);
   endfunction
 
-  function automatic bit error_at(int pass, int channel, logic [31:0] address);
+  function automatic void load_error_table(int pass);
     logic [127:0] entry;
-    if (pass < 0)
-      return 0;
+    error_table.delete();
     for (int k = 0; k < pass_error_beats(pass); k++) begin
       entry = error_entry(pass, k);
-      if (entry[31:0] == address && int'(entry[33:32]) == channel)
-        return 1;
+      error_table[entry[33:0]] = 1;
     end
-    return 0;
+    error_table_pass = pass;
+  endfunction
+
+  function automatic bit error_at(int pass, int channel, logic [31:0] address);
+    if (pass < 0)
+      return 0;
+    if (pass != error_table_pass)
+      load_error_table(pass);
+    return error_table.exists({2'(channel), address});
   endfunction
 
 endpackage

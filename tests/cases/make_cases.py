@@ -439,6 +439,22 @@ def errors(rng):
     number = case.add_pass(indexes, error_beats=error_beats)
     segments = case.passes[number]["result"].segments
     assert 0.3 < sum(s["error"] for s in segments) / len(segments) < 0.7
+
+    # 256 B segments, eight times round every return buffer, each with an
+    # error on one of its eight lines. Over the eight rounds the error
+    # takes every line of the ring once, a different line in neighbouring
+    # segments, so the flag of each line is tested with clean lines around
+    # it. The second pass moves the error by another stride.
+    for stride in (3, 5):
+        indexes = round_robin(rng, layout, 4 * 8 * 32, lambda rng: 256)
+        error_beats = set()
+        for channel, entries in indexes.items():
+            for n, word in enumerate(entries):
+                _, addr, _, _ = model.decode_descriptor(word.to_bytes(16, "little"))
+                line = (n // 32 + stride * n) % 8
+                error_beats.add((channel, addr + 32 * line))
+        number = case.add_pass(indexes, error_beats=error_beats)
+        assert all(s["error"] for s in case.passes[number]["result"].segments)
     return case
 
 
@@ -461,6 +477,54 @@ def conflicts(rng, count, first_row, length):
     return indexes
 
 
+# The eight segments that fill the scheduler's queue in each fill pass,
+# as (bank, row) of the page that each one ends; it starts in that page and
+# ends in the next, so its reads go to that bank and the one above. They
+# were chosen with a model of the scheduler so that, for as many pairs of
+# slots as it found, the pair's bits keep a row open or close it at a pick
+# that shows in the order of issue. The stream is held
+# until nine small segments of each channel wait to be taken, so the fill
+# begins with the tenth. The other segments use banks 10 to 12, which the
+# fills leave alone.
+FILL_SEGMENTS = [
+    [(3, 2), (5, 2), (3, 3), (3, 1), (6, 3), (2, 0), (5, 1), (4, 0)],
+    [(6, 0), (5, 3), (6, 3), (6, 3), (6, 0), (6, 0), (6, 3), (5, 3)],
+    [(6, 1), (6, 1), (5, 0), (3, 0), (6, 1), (5, 0), (4, 0), (3, 0)],
+    [(4, 3), (4, 0), (4, 0), (5, 3), (3, 0), (4, 0), (4, 3), (5, 3)],
+    [(5, 1), (2, 2), (2, 3), (2, 2), (6, 0), (6, 1), (6, 0), (2, 3)],
+    [(4, 0), (3, 2), (4, 0), (2, 3), (2, 2), (2, 3), (4, 2), (2, 2)],
+    [(2, 3), (6, 1), (5, 1), (2, 0), (3, 3), (4, 1), (2, 0), (6, 1)],
+    [(4, 3), (2, 3), (5, 0), (3, 3), (6, 3), (2, 3), (5, 0), (5, 3)],
+    [(3, 2), (4, 0), (6, 3), (5, 3), (6, 0), (5, 0), (4, 2), (6, 0)],
+    [(5, 2), (6, 2), (2, 1), (5, 2), (4, 1), (6, 2), (3, 1), (3, 1)],
+    [(2, 0), (4, 3), (3, 0), (5, 1), (3, 1), (3, 3), (4, 3), (4, 1)],
+    [(5, 2), (3, 2), (5, 1), (6, 1), (5, 1), (5, 2), (2, 2), (4, 2)],
+]
+FILL_FIRST = 9
+
+
+def queue_fill(rng, number, count=50):
+    """A 2 KB segment in each channel, first in the stream, then small
+    segments that each end one or two lines into the next page, so that
+    each gives two reads of one or two lines. Segments may share lines."""
+    row = 0x2400 + 0x10 * number
+    indexes = {}
+    for channel in range(model.CHANNELS):
+        entries = [descriptor(1000 + channel, (row + 8) << 15 | 8 << 11, 2048, channel)]
+        for k in range(count - 1):
+            if FILL_FIRST <= k < FILL_FIRST + 8:
+                bank, offset = FILL_SEGMENTS[number][k - FILL_FIRST]
+            else:
+                bank, offset = 10 + k % 2, 4 + k % 3
+            before = rng.randrange(1, 3)
+            after = rng.randrange(1, 3)
+            page = (row + offset) << 15 | bank << 11
+            entries.append(descriptor(2000 + 8 * k + channel, page + 2048 - 32 * before,
+                                      32 * (before + after), channel))
+        indexes[channel] = entries
+    return indexes
+
+
 def backpressure(rng):
     case = Case("backpressure")
     layout = Layout()
@@ -469,6 +533,11 @@ def backpressure(rng):
                   single=True, channel=1)
     case.add_pass(conflicts(rng, 64, 0x2000, 512))
     case.add_pass(conflicts(rng, 64, 0x2100, 512), strict_age=True)
+
+    # Queue fill and drain, from the testbench's pass 4 on
+    for number in range(len(FILL_SEGMENTS)):
+        index = case.add_pass(queue_fill(rng, number))
+        assert_quiet(case, index)
     return case
 
 
@@ -487,6 +556,17 @@ def abort(rng):
     for channel, entries in indexes.items():
         addr = layout.place(channel, model.SEG_LEN_MAX)
         entries.append(descriptor((1 << 40) + channel, addr, model.SEG_LEN_MAX, channel))
+    case.add_pass(indexes)
+
+    # Two segments of each channel one after the other in the stream, the
+    # first of 12 KB, so the second is taken while the planner still cuts
+    # the first
+    indexes = {}
+    for channel in range(model.CHANNELS):
+        first = layout.place(channel, 12288)
+        second = layout.place(channel, 512, 64)
+        indexes[channel] = [descriptor(20_000 + 100 * channel, first, 12288, channel),
+                            descriptor(20_050 + 100 * channel, second, 512, channel)]
     case.add_pass(indexes)
     return case
 
