@@ -19,7 +19,11 @@ lassign [master_size $descriptor] sram_width sram_height
 
 set edge_rows [expr {12 * [row_height]}]
 set south_y [expr {$core_y0 + $edge_rows}]
-set north_y [expr {$south_y + $sram_height}]
+# The stacked SRAMs stand six M4 tracks apart. Abutted, the upper SRAM's
+# lowest pin lies 48 nm above the lower one's obstruction, and the router
+# leaves an M4 spacing fault there.
+set stack_gap [expr {6 * [layer_pitch M4]}]
+set north_y [expr {$south_y + $sram_height + $stack_gap}]
 set east_x [expr {$core_x1 - $sram_width}]
 place_fixed $descriptor $core_x0 $south_y MY
 place_fixed $return_west $core_x0 $north_y MY
