@@ -140,3 +140,91 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_image,$(level))))
 
 layout-images: $(foreach level,$(LAYOUT_LEVELS),doc/images/$(level).png)
+
+# Clock tree, routing and finishing of a partition. The stock flow goes on
+# from the placed database in build/LEVEL/route, with the settings of
+# flow/route.mk, one stage at a time. Each stage keeps its database and
+# runs again only when the content of its hooks or of the stage before it
+# changes. A stage whose database comes out the same leaves the later
+# ones as they are. The finished DEF, GDS and netlist go to
+# build/LEVEL/final.
+help_lines += "route-LEVEL       clock tree, timing repair and routing of a partition into build/LEVEL/route"
+help_lines += "final-LEVEL       fill, final report and GDS of a routed partition into build/LEVEL/final"
+
+# laypnr's tree builder spends skew on timing unless it is bounded. The
+# slew aim at the slow corner keeps the clock pins under 60 ps at typical.
+ROUTE_CTS_LIMITS := -max_skew 30 -max_slew 45
+
+ROUTE_CTS_FILES := flow/route.mk flow/cts.tcl flow/post_cts.tcl flow/report_route.tcl
+ROUTE_GRT_FILES := flow/route.mk flow/route.tcl
+ROUTE_DRT_FILES := flow/route.mk
+ROUTE_FINAL_FILES := flow/route.mk flow/finish.tcl
+
+.PHONY: $(addprefix route-,$(LAYOUT_PARTITIONS)) $(addprefix final-,$(LAYOUT_PARTITIONS))
+
+# $(call route_flow,LEVEL,TARGETS,LOG): the stock flow's own targets on
+# the level's route folder
+define route_flow
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/route.mk LAYOUT_LEVEL=$(1) \
+	  WORK_HOME=$(CURDIR)/build/$(1)/route \
+	  OPENROAD_EXE=$(LAYOUT_TOOL) \
+	  SYNTH_NETLIST_FILES=$(abspath $($(1)_NETLIST)) \
+	  LEVEL_SDC=$(abspath $($(1)_SDC)) \
+	  CTS_LIMITS="$(ROUTE_CTS_LIMITS)" \
+	  $(2) > build/$(1)/route/$(3).log 2>&1 || \
+	  { tail -40 build/$(1)/route/$(3).log; exit 1; }
+endef
+
+# $(call route_stamp,LEVEL,STAGE,INPUTS,SETTINGS)
+define route_stamp
+build/$(1)/route/$(2).sha256: FORCE $(3)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(3) $(LAYOUT_TOOL); echo "$(4)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define layout_route
+$(1)_ROUTE_RESULTS := build/$(1)/route/results/asap7/$(1)/base
+
+$(call route_stamp,$(1),cts,build/$(1)/placed.odb $(ROUTE_CTS_FILES),$(ROUTE_CTS_LIMITS))
+$(call route_stamp,$(1),grt,$$($(1)_ROUTE_RESULTS)/4_cts.odb $(ROUTE_GRT_FILES))
+$(call route_stamp,$(1),drt,$$($(1)_ROUTE_RESULTS)/5_1_grt.odb $(ROUTE_DRT_FILES))
+$(call route_stamp,$(1),final,$$($(1)_ROUTE_RESULTS)/5_route.odb $(ROUTE_FINAL_FILES))
+
+# The placed database and its constraints start the route folder
+$$($(1)_ROUTE_RESULTS)/4_cts.odb: build/$(1)/route/cts.sha256
+	@echo "Clock tree of $(1), with setup repair"
+	@mkdir -p $$(@D)
+	@cp build/$(1)/placed.odb $$(@D)/3_place.odb
+	@cp build/$(1)/orfs/results/asap7/$(1)/base/3_place.sdc $$(@D)/3_place.sdc
+	$(call route_flow,$(1),do-cts,cts)
+	@head -12 build/$(1)/route/reports/asap7/$(1)/base/route_cts.txt
+
+$$($(1)_ROUTE_RESULTS)/5_1_grt.odb: build/$(1)/route/grt.sha256
+	@echo "Global routing of $(1), with setup and hold repair"
+	$(call route_flow,$(1),do-5_1_grt,grt)
+	@head -12 build/$(1)/route/reports/asap7/$(1)/base/route_grt.txt
+
+$$($(1)_ROUTE_RESULTS)/5_route.odb: build/$(1)/route/drt.sha256
+	@echo "Detailed routing and fillers of $(1)"
+	$(call route_flow,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,drt)
+	@grep -h "Total number of violations\|Number of violations" build/$(1)/route/logs/asap7/$(1)/base/5_2_route.log | tail -1
+
+build/$(1)/final/final.def: build/$(1)/route/final.sha256
+	@echo "Final report and GDS of $(1)"
+	$(call route_flow,$(1),do-finish do-gds,final)
+	@mkdir -p $$(@D)
+	@cp $$($(1)_ROUTE_RESULTS)/6_final.def $$(@D)/final.def
+	@cp $$($(1)_ROUTE_RESULTS)/6_final.gds $$(@D)/final.gds
+	@cp $$($(1)_ROUTE_RESULTS)/6_final.v $$(@D)/final.v
+	@head -12 build/$(1)/route/reports/asap7/$(1)/base/route_final.txt
+
+build/$(1)/final/final.gds build/$(1)/final/final.v: build/$(1)/final/final.def
+	@true
+
+route-$(1): $$($(1)_ROUTE_RESULTS)/5_route.odb
+
+final-$(1): build/$(1)/final/final.def
+endef
+$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_route,$(level))))
