@@ -29,3 +29,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Segment lengths are multiples of 8 bytes, so the low three bits of an
+# announced length are always zero.
+[[allow]]
+what = "constant_output"
+names = ["ann_len[0]", "ann_len[1]", "ann_len[2]"]
+reason = "lengths are multiples of 8 bytes, so these bits are always zero"
+
+# The index base is a multiple of 256, and its low eight bits are ignored.
+[[allow]]
+what = "unread_input"
+names = ["ctl_index_base[0]", "ctl_index_base[1]", "ctl_index_base[2]", "ctl_index_base[3]", "ctl_index_base[4]", "ctl_index_base[5]", "ctl_index_base[6]", "ctl_index_base[7]"]
+reason = "the index base is a multiple of 256 and its low eight bits are ignored"

@@ -40,3 +40,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Reads are at most 32 beats, so the AXI length's top three bits are zero.
+[[allow]]
+what = "constant_output"
+names = ["mem0_arlen[5]", "mem0_arlen[6]", "mem0_arlen[7]", "mem1_arlen[5]", "mem1_arlen[6]", "mem1_arlen[7]", "mem2_arlen[5]", "mem2_arlen[6]", "mem2_arlen[7]", "mem3_arlen[5]", "mem3_arlen[6]", "mem3_arlen[7]"]
+reason = "a read is at most 32 beats, so these bits of the 8-bit AXI length are zero"
+
+# Registers are 32-bit words, so the byte address's low two bits are ignored.
+[[allow]]
+what = "unread_input"
+names = ["reg_awaddr[0]", "reg_awaddr[1]", "reg_araddr[0]", "reg_araddr[1]"]
+reason = "registers are 32-bit words and the low two address bits are ignored"
