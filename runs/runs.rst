@@ -14,3 +14,4 @@ the top, unless the row says otherwise.
    03, throughput fix (RTL), bench, n/a, n/a, n/a, n/a, n/a, "workload 93.69 to 99.73%"
    04, sort-window depth from the placed count, synthesis, "slice -46 at depth 16, -18 at 20 (synthesis's own, ideal clocks)", n/a, n/a, n/a, n/a, "about 300 per entry and slice"
    05, "depth 17, scan port flops, registered counter events", detailed placement, "slice +75, formatter +79, top -148 before repair, +96 after", "top -332 before repair", not run, not run, not run, "118,469 placed"
+   06, "bank slice to GDS, first whole sign-off", "GDS, sign-off (fails on mutants only)", "+61 at SS", 0, "+0.9 at FF", 0, 0, "23,689 in the slice"
