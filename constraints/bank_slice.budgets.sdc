@@ -21,7 +21,12 @@ set outside [at_mean_arrival core_clk]
 
 set budget_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $budget $budget_inputs
-set_input_delay {*}$outside -min 0 $budget_inputs
+# Every input comes from a flop of the top, whose clock the top balances
+# to this partition's mean arrival, so data cannot change before that
+# flop's clock to output: at FF at least 20 ps (SDFHx1 in LVT gives 27 ps
+# into its smallest load). The hold margin up to that is the top's.
+set min_input 20
+set_input_delay {*}$outside -min $min_input $budget_inputs
 
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -4,7 +4,7 @@
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.020, 0.600]
 output_ns = [0.0, 0.600]
 
 [[timing.port]]
