@@ -43,6 +43,16 @@ export TAP_DISTANCE = 25
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Spare groups, made after the first global placement (flow/spares.tcl).
+# Groups stand on a 34 um grid and wherever a point of the rows is still
+# over 26 um from every group, which leaves room under the 30 um that the
+# architecture asks for, since a group's cells spread a few um about its
+# centre. The spares take 2.6% of the cell area at that point, so that
+# they keep 2% once the tree and repair have added their cells.
+export SPARE_GRID = 34
+export SPARE_RADIUS = 26
+export SPARE_SHARE = 2.6
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/checks_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 export GPL_TIMING_DRIVEN = 1

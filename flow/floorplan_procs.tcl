@@ -63,6 +63,33 @@ proc master_size {inst} {
   return [list [microns [$master getWidth]] [microns [$master getHeight]]]
 }
 
+# Highest y at or below the given one (microns) at which the macro's
+# signal pins on the given layer lie on that layer's routing tracks. The
+# router finds no access point on a pin off its tracks.
+proc on_track_y {inst y {layer M4}} {
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [$block findTrackGrid $tech_layer]
+  lassign [$grid getGridPatternY 0] origin count step
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $tech_layer} {
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+          set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+          set target [expr {round($y * $dbu) + $centre - $origin}]
+          set snapped [expr {($target / $step) * $step + $origin - $centre}]
+          return [microns $snapped]
+        }
+      }
+    }
+  }
+  error "floorplan: [$inst getName] has no signal pin on $layer"
+}
+
 # Places a macro with its lower-left corner at x y and fixes it there
 proc place_fixed {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

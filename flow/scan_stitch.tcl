@@ -179,13 +179,10 @@ proc flop_behind {net} {
   return NULL
 }
 
-# Fixes a flop on the free site nearest a pin. The spans of taps, end caps
-# and flops fixed before it, by row, block sites.
-proc fix_by_pin {flop bterm blocked_name} {
+# Fixes a cell on the free site nearest a point (database units). The
+# spans of taps, end caps and cells fixed before it, by row, block sites.
+proc fix_near {flop pin_x pin_y blocked_name} {
   upvar 1 $blocked_name blocked
-  set pin [$bterm getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set width [[$flop getMaster] getWidth]
   set rows [lsort -integer -index 0 [lmap row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
@@ -234,7 +231,7 @@ proc fix_by_pin {flop bterm blocked_name} {
     }
   }
   if {![llength $best]} {
-    error "scan: no free site for [$flop getName] by [$bterm getName]"
+    error "scan: no free site for [$flop getName] near ($pin_x, $pin_y)"
   }
   lassign $best cost row x
   set y [[$row getBBox] yMin]
@@ -242,6 +239,13 @@ proc fix_by_pin {flop bterm blocked_name} {
   $flop setLocation $x $y
   $flop setPlacementStatus FIRM
   dict lappend blocked $y [list $x [expr {$x + $width}]]
+}
+
+# Fixes a flop on the free site nearest a pin
+proc fix_by_pin {flop bterm blocked_name} {
+  upvar 1 $blocked_name blocked
+  set pin [$bterm getBBox]
+  fix_near $flop [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] blocked
 }
 
 # Scan port flops by their pins
@@ -267,19 +271,24 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-if {[llength $port_flops]} {
-  set blocked {}
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK"} {
-      set box [$inst getBBox]
-      dict lappend blocked [$box yMin] [list [$box xMin] [$box xMax]]
-    }
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK"} {
+    set box [$inst getBBox]
+    dict lappend blocked [$box yMin] [list [$box xMin] [$box xMax]]
   }
+}
+if {[llength $port_flops]} {
   foreach pair $port_flops {
     fix_by_pin {*}$pair blocked
   }
   utl::info FLW 905 "Scan: [llength $port_flops] scan port flops fixed by their pins"
 }
+
+# Spare groups, whose flops the chains below take up
+set dbu_per_micron [[ord::get_db_tech] getDbUnitsPerMicron]
+source $::env(FLOW_DIR)/floorplan_procs.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 # Chain ends
 # A chain runs either from the output of a port flop by a scan_in pin into

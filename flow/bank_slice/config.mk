@@ -13,3 +13,6 @@ export PLACE_DENSITY = 0.52
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/bank_slice/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
 export MAX_ROUTING_LAYER = M6
+
+# The larger spare group stands beside the scheduler's pick
+export SPARE_LARGE_PATTERNS = u_read_scheduler.grant_q*

@@ -16,7 +16,7 @@ lassign $staging stage_west stage_east
 lassign [master_size $stage_west] sram_width sram_height
 set middle [expr {($core_x0 + $core_x1) / 2.0}]
 set gap 48.0
-set sram_y [expr {$core_y1 - $sram_height}]
+set sram_y [on_track_y $stage_west [expr {$core_y1 - $sram_height}]]
 set west_x [snap [expr {$middle - $gap / 2.0 - $sram_width}] [site_width]]
 set east_x [snap [expr {$middle + $gap / 2.0}] [site_width]]
 place_fixed $stage_west $west_x $sram_y MY
