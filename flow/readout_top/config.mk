@@ -17,12 +17,23 @@ export CORE_AREA = 0.54 1.08 385.56 255.96
 export PLACE_DENSITY = 0.60
 export CHANNEL_WIDTH = 10.0
 
-# Partitions as hardened blocks: placed abstracts, one timing view a corner
+# Partitions as hardened blocks: abstracts of the routed partitions, one
+# timing view a corner, and their GDS for the merge
 PARTITION_VIEWS = $(PROJECT_ROOT)/build/bank_slice/views/bank_slice $(PROJECT_ROOT)/build/formatter/views/formatter
 export ADDITIONAL_LEFS += $(addsuffix .lef,$(PARTITION_VIEWS))
 export SLOW_LIB_FILES += $(addsuffix _slow.lib,$(PARTITION_VIEWS))
 export FAST_LIB_FILES += $(addsuffix _fast.lib,$(PARTITION_VIEWS))
+export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/bank_slice/final/final.gds $(PROJECT_ROOT)/build/formatter/final/final.gds
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/readout_top/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 export MAX_ROUTING_LAYER = M7
+
+# The larger spare group stands beside the interrupt logic
+export SPARE_LARGE_PATTERNS = u_reg_block.irq*
+
+# Clock tree: the designed trunk goes in ahead of the tree builder. The
+# flow's settings for the tree are assigned after this file, hence the
+# override.
+override export PRE_CTS_TCL = $(FLOW_DIR)/readout_top/clock_trunk.tcl
+export CLOCK_TRUNK_TOP_DELAY = 5
