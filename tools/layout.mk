@@ -26,7 +26,7 @@ LAYOUT_CORNERS := slow:SS fast:FF typical:TT
 
 help_lines += "place-LEVEL       floorplan, scan, power grid and placement of LEVEL into build/LEVEL"
 help_lines += "check-floorplan-LEVEL  hold the placed LEVEL to the floorplan and scan targets"
-help_lines += "layout-images     pictures of the placed levels in doc/images"
+help_lines += "layout-images     pictures of the finished levels in doc/images"
 help_lines += "ci-place ci-floorplan  the bank slice placed and checked, as CI runs it"
 
 .PHONY: FORCE $(addprefix place-,$(LAYOUT_LEVELS)) $(addprefix check-floorplan-,$(LAYOUT_LEVELS)) \
@@ -36,7 +36,7 @@ help_lines += "ci-place ci-floorplan  the bank slice placed and checked, as CI r
 # level's config.mk, which is among its own files.
 LAYOUT_FLOW_FILES := flow/common.mk flow/constraints.sdc flow/floorplan_procs.tcl flow/tapcell.tcl \
   flow/scan_swap.tcl flow/scan_stitch.tcl flow/checks.tcl flow/checks_floorplan.tcl \
-  flow/checks_place.tcl flow/report_place.tcl flow/write_def.tcl
+  flow/checks_place.tcl flow/report_place.tcl flow/write_def.tcl flow/spares.tcl
 bank_slice_LAYOUT_EXTRA := flow/pdn_partition.tcl
 formatter_LAYOUT_EXTRA := flow/pdn_partition.tcl
 readout_top_LAYOUT_EXTRA := flow/pdn_top.tcl
@@ -91,15 +91,17 @@ check-floorplan-$(1): build/$(1)/placed.def
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# Abstracts of a placed partition: its LEF, written with the slow view,
-# and a Liberty view per corner, each corner in a session of its own
+# Abstracts of a routed partition: its LEF, written with the slow view,
+# and a Liberty view per corner on the extracted wires, each corner in a
+# session of its own
 define layout_view
-build/$(1)/views/$(1)_$(2).lib: build/$(1)/placed.def build/$(1)/views.sha256
+build/$(1)/views/$(1)_$(2).lib: build/$(1)/final/final.def build/$(1)/views.sha256
 	@mkdir -p $$(@D)
 	@echo "Abstract of $(1) at the $(2) corner"
 	@env DESIGN_NAME=$(1) PLATFORM_DIR=$$(LAYOUT_KIT) LEVEL_SDC=$$(abspath $$($(1)_SDC)) \
 	  ABSTRACT_LEFS="$$(LAYOUT_LEFS)" ABSTRACT_LIBS="$$(call layout_corner_libs,$(3))" \
-	  ABSTRACT_ODB=build/$(1)/placed.odb ABSTRACT_CORNER=$(2) ABSTRACT_LIB=$$@ \
+	  ABSTRACT_ODB=build/$(1)/final/final.odb ABSTRACT_SPEF=build/$(1)/final/final.spef \
+	  ABSTRACT_CORNER=$(2) ABSTRACT_LIB=$$@ \
 	  $$(if $$(filter slow,$(2)),ABSTRACT_LEF=build/$(1)/views/$(1).lef) \
 	  $$(LAYOUT_RUN) flow/abstract.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 endef
@@ -128,11 +130,11 @@ eqcheck_netlist_bank_slice := build/bank_slice/placed.v
 
 ci-floorplan: check-floorplan-bank_slice
 
-# Pictures of the placed levels for the documents
+# Pictures of the finished levels for the documents
 define layout_image
-doc/images/$(1).png: build/$(1)/placed.def
+doc/images/$(1).png: build/$(1)/final/final.def
 	@mkdir -p doc/images
-	@IMAGE_LEFS="$$(LAYOUT_LEFS) $$($(1)_VIEW_LEFS)" IMAGE_DEF=build/$(1)/placed.def \
+	@IMAGE_LEFS="$$(LAYOUT_LEFS) $$($(1)_VIEW_LEFS)" IMAGE_DEF=build/$(1)/final/final.def \
 	IMAGE_RESOLUTION=0.25 IMAGE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	  $$(LAYOUT_VIEWER) flow/image.tcl > build/$(1)/stages/image.log 2>&1 \
 	  || { tail -20 build/$(1)/stages/image.log; exit 1; }
@@ -160,7 +162,7 @@ ROUTE_GRT_FILES := flow/route.mk flow/route.tcl
 ROUTE_DRT_FILES := flow/route.mk
 ROUTE_FINAL_FILES := flow/route.mk flow/finish.tcl
 
-.PHONY: $(addprefix route-,$(LAYOUT_PARTITIONS)) $(addprefix final-,$(LAYOUT_PARTITIONS))
+.PHONY: $(addprefix route-,$(LAYOUT_LEVELS)) $(addprefix final-,$(LAYOUT_LEVELS))
 
 # $(call route_flow,LEVEL,TARGETS,LOG): the stock flow's own targets on
 # the level's route folder
@@ -187,7 +189,7 @@ endef
 define layout_route
 $(1)_ROUTE_RESULTS := build/$(1)/route/results/asap7/$(1)/base
 
-$(call route_stamp,$(1),cts,build/$(1)/placed.odb $(ROUTE_CTS_FILES),$(ROUTE_CTS_LIMITS))
+$(call route_stamp,$(1),cts,build/$(1)/placed.odb $(ROUTE_CTS_FILES) $(wildcard flow/$(1)/clock_*.tcl),$(ROUTE_CTS_LIMITS))
 $(call route_stamp,$(1),grt,$$($(1)_ROUTE_RESULTS)/4_cts.odb $(ROUTE_GRT_FILES))
 $(call route_stamp,$(1),drt,$$($(1)_ROUTE_RESULTS)/5_1_grt.odb $(ROUTE_DRT_FILES))
 $(call route_stamp,$(1),final,$$($(1)_ROUTE_RESULTS)/5_route.odb $(ROUTE_FINAL_FILES))
@@ -218,13 +220,15 @@ build/$(1)/final/final.def: build/$(1)/route/final.sha256
 	@cp $$($(1)_ROUTE_RESULTS)/6_final.def $$(@D)/final.def
 	@cp $$($(1)_ROUTE_RESULTS)/6_final.gds $$(@D)/final.gds
 	@cp $$($(1)_ROUTE_RESULTS)/6_final.v $$(@D)/final.v
+	@cp $$($(1)_ROUTE_RESULTS)/6_final.odb $$(@D)/final.odb
+	@cp $$($(1)_ROUTE_RESULTS)/6_final.spef $$(@D)/final.spef
 	@head -12 build/$(1)/route/reports/asap7/$(1)/base/route_final.txt
 
-build/$(1)/final/final.gds build/$(1)/final/final.v: build/$(1)/final/final.def
+build/$(1)/final/final.gds build/$(1)/final/final.v build/$(1)/final/final.odb build/$(1)/final/final.spef: build/$(1)/final/final.def
 	@true
 
 route-$(1): $$($(1)_ROUTE_RESULTS)/5_route.odb
 
 final-$(1): build/$(1)/final/final.def
 endef
-$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_route,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_route,$(level))))
