@@ -48,7 +48,7 @@ define layout_level
 $(1)_NETLIST ?= build/$(1)/synth/synth.v
 $(1)_SDC ?= constraints/$(1).func.sdc
 $(1)_LAYOUT_INPUTS = $$($(1)_NETLIST) $$($(1)_SDC) $$(wildcard constraints/$(1).budgets.sdc) \
-  $$(LAYOUT_FLOW_FILES) $$($(1)_LAYOUT_EXTRA) $$(wildcard flow/$(1)/*)
+  $$(LAYOUT_FLOW_FILES) $$($(1)_LAYOUT_EXTRA) $$(filter-out flow/$(1)/clock_%.tcl,$$(wildcard flow/$(1)/*))
 
 # Content of the inputs: the file changes only when one of them does
 build/$(1)/layout.sha256: FORCE $$($(1)_NETLIST)
