@@ -4,6 +4,8 @@
 
 include tools/flow.mk
 -include tools/layout.mk
+-include tools/xcheck.mk
+-include tools/scan.mk
 
 help:
 	@echo "make targets:"
@@ -42,3 +44,32 @@ ci:
 # The README's small picture of the placed top
 doc/images/readout_top_small.png: doc/images/readout_top.png
 	magick $< -resize 480x $@
+
+# ---- Layout report -------------------------------------------------------
+# Each level's finished DEF is read with the kit's LEFs. Another DEF can be
+# named on the command line, for example
+#   make layout-report-readout_top layout_report_def_readout_top=build/readout_top/placed.def
+
+layout_report_levels := bank_slice formatter readout_top
+layout_report_kit := $(FLOW_HOME)/platforms/asap7/lef
+layout_report_lefs := $(layout_report_kit)/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(layout_report_kit)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(layout_report_kit)/fakeram_256x128.lef $(layout_report_kit)/fakeram7_64x256.lef
+layout_report_def_bank_slice ?= build/bank_slice/final/final.def
+layout_report_def_formatter ?= build/formatter/final/final.def
+layout_report_def_readout_top ?= build/readout_top/final/final.def
+layout_report_views_readout_top := build/bank_slice/views/bank_slice.lef build/formatter/views/formatter.lef
+
+help_lines += "layout-report-LEVEL  SLVT, utilization, channels, pin sides, layers and spares of the finished LEVEL"
+help_lines += "layout-selftest   the layout report on its own passing and failing cases"
+
+$(addprefix layout-report-,$(layout_report_levels)): layout-report-%:
+	python3 scripts/layout_report.py check $* --def $(layout_report_def_$*) \
+	  --lef $(layout_report_lefs) $(layout_report_views_$*) \
+	  --floorplan flow/readout_top/floorplan.tcl --out build/layout_report/$*.txt
+
+layout-selftest:
+	python3 scripts/layout_report.py selftest --out build/layout_report/selftest
+
+.PHONY: $(addprefix layout-report-,$(layout_report_levels)) layout-selftest
+# ---- End of layout report ------------------------------------------------
