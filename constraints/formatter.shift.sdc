@@ -34,7 +34,8 @@ set scan_outside [at_mean_arrival scan_clk]
 
 set scan_inputs [all_inputs -no_clocks]
 set_input_delay {*}$scan_outside -max 3000 $scan_inputs
-set_input_delay {*}$scan_outside -min 0 $scan_inputs
+# As in functional mode, every input comes from a flop of the top
+set_input_delay {*}$scan_outside -min 20 $scan_inputs
 
 set_output_delay {*}$scan_outside -max 3000 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]

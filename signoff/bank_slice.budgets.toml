@@ -10,7 +10,7 @@ output_ns = [0.0, 0.600]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.020, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
