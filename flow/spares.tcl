@@ -63,17 +63,20 @@ foreach inst [$block getInsts] {
   set level_area [expr {$level_area + [master_area $master]}]
 }
 
-# Points of the rows, sampled every fourth row and every 3 um, outside the
-# fixed cells and the blockages
+# Points of the rows, sampled every fourth row and every 3 um outside the
+# fixed cells. Every one must be covered, but groups go only where no
+# blockage (such as an SRAM's hold band) lies.
 set blockage_boxes [lmap blockage [$block getBlockages] {$blockage getBBox}]
 set samples {}
-set row_index 0
+set places {}
 set step [expr {3 * $dbu_per_micron}]
-foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] {
-  if {[incr row_index] % 4 != 1} {
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+set lowest_row [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {(([$box yMin] - $lowest_row) / $row_pitch) % 4 != 0} {
     continue
   }
-  set box [$row getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set spans [expr {[dict exists $blocked [$box yMin]] ? [dict get $blocked [$box yMin]] : {}}]
   for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
@@ -84,18 +87,23 @@ foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getB
         break
       }
     }
+    if {!$free} {
+      continue
+    }
+    lappend samples [list $x $y]
+    set open 1
     foreach area $blockage_boxes {
       if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
-        set free 0
+        set open 0
         break
       }
     }
-    if {$free} {
-      lappend samples [list $x $y]
+    if {$open} {
+      lappend places [list $x $y]
     }
   }
 }
-if {[llength $samples] == 0} {
+if {[llength $places] == 0} {
   error "spares: no free point on the rows"
 }
 
@@ -137,7 +145,7 @@ foreach pattern $spare_large_patterns {
   if {$count == 0} {
     error "spares: no cell matches $pattern"
   }
-  lassign [nearest_sample $samples [expr {$sum_x / $count}] [expr {$sum_y / $count}]] distance x y
+  lassign [nearest_sample $places [expr {$sum_x / $count}] [expr {$sum_y / $count}]] distance x y
   lappend large_centres [list $x $y]
   utl::info FLW 910 "Spares: larger group for $count cells matching $pattern"
 }
@@ -158,7 +166,7 @@ for {set column 0} {$column < $columns} {incr column} {
   for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
     set x [expr {$core_x0 + ($column + 0.5) * $pitch_x}]
     set y [expr {$core_y0 + ($grid_row + 0.5) * $pitch_y}]
-    lassign [nearest_sample $samples $x $y] distance sx sy
+    lassign [nearest_sample $places $x $y] distance sx sy
     if {abs($sx - $x) <= $pitch_x / 2 && abs($sy - $y) <= $pitch_y / 2
         && ![covered [concat $large_centres $plain_centres] $sx $sy [expr {$spare_radius / 2.0}]]} {
       lappend plain_centres [list $sx $sy]
@@ -168,7 +176,8 @@ for {set column 0} {$column < $columns} {incr column} {
 foreach point $samples {
   lassign $point x y
   if {![covered [concat $large_centres $plain_centres] $x $y $spare_radius]} {
-    lappend plain_centres [list $x $y]
+    lassign [nearest_sample $places $x $y] distance px py
+    lappend plain_centres [list $px $py]
   }
 }
 
