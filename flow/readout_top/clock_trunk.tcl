@@ -2,15 +2,18 @@
 #
 # core_clk enters on the north edge. Two BUFx12 carry it straight down over
 # the formatter (M7 is the only free layer there) to the channel between
-# the rows, where it splits: the formatter's clock pin directly, one branch
-# buffer for slices 0 and 1 and one for slices 2 and 3, and the root of the
-# tree for the top's own registers. Only that root net, cfg_clk and the
-# clock gates' outputs are handed to the tree builder, which would
-# otherwise buffer the trunk again.
+# the rows, where it splits: the formatter's clock pin directly, and one
+# branch buffer for slices 0 and 1 and one for slices 2 and 3. The top's
+# own registers stay on the port's net. The tree builder then builds their
+# tree from the port, keeps the trunk as it stands, and counts the trunk
+# and the partitions' own trees (their views' clock tree path) as the
+# insertion delay of the trunk's first buffer, so that it balances the top
+# against the partitions. A trial that gave the tree builder only a root
+# net behind the trunk left the gated branches unbalanced: the top's
+# registers then spread from 390 to 690 ps at SS.
 #
-# The partitions' flops sit behind their own trees (about 200 ps at SS),
-# so the top's registers hang behind a few more buffers to meet them near
-# the partitions' mean arrival (CLOCK_TRUNK_TOP_DELAY).
+# cfg_clk has a tree of its own, which clock_balance.tcl delays to meet
+# core_clk's after the tree is built.
 
 source $::env(FLOW_DIR)/cts.tcl
 source $::env(FLOW_DIR)/floorplan_procs.tcl
@@ -18,7 +21,6 @@ source $::env(FLOW_DIR)/floorplan_procs.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 proc um {dbu_value} {
   return [microns $dbu_value]
@@ -66,17 +68,12 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_formatter} {
 }
 
 # The channel between the slices' row and the formatter
-set slice_box [[[$block findInst u_bank1] getBBox]]
+set slice_box [[$block findInst u_bank1] getBBox]
 set formatter_box [[$block findInst u_formatter] getBBox]
 set channel_y [expr {([$slice_box yMax] + [$formatter_box yMin]) / 2}]
 
-# Trunk from the port down to the channel
-lassign [centre_of [$port getBBox]] port_x port_y
-set row_height [expr {round([row_height] * $dbu)}]
-set north_net [trunk_buffer clock_trunk_north $trunk_master $port_x [expr {$port_y - 4 * $row_height}] $port_net]
-set channel_net [trunk_buffer clock_trunk_channel $trunk_master $port_x [expr {$channel_y - $row_height / 2}] $north_net]
-
-# Branches east and west along the channel
+# Trunk from the port down to the channel, where it splits midway between
+# the slices' clock pins
 proc pin_centre {iterm} {
   return [centre_of [$iterm getBBox]]
 }
@@ -84,6 +81,13 @@ lassign [pin_centre [dict get $partition_pins u_bank0]] bank0_x
 lassign [pin_centre [dict get $partition_pins u_bank1]] bank1_x
 lassign [pin_centre [dict get $partition_pins u_bank2]] bank2_x
 lassign [pin_centre [dict get $partition_pins u_bank3]] bank3_x
+set split_x [expr {($bank1_x + $bank2_x) / 2}]
+lassign [centre_of [$port getBBox]] port_x port_y
+set row_height [expr {round([row_height] * $dbu)}]
+set north_net [trunk_buffer clock_trunk_north $trunk_master $port_x [expr {$port_y - 4 * $row_height}] $port_net]
+set channel_net [trunk_buffer clock_trunk_channel $trunk_master $split_x [expr {$channel_y - $row_height / 2}] $north_net]
+
+# Branches east and west along the channel
 set west_net [trunk_buffer clock_trunk_west $trunk_master [expr {($bank0_x + $bank1_x) / 2}] \
   [expr {$channel_y - $row_height / 2}] $channel_net]
 set east_net [trunk_buffer clock_trunk_east $trunk_master [expr {($bank2_x + $bank3_x) / 2}] \
@@ -94,31 +98,5 @@ foreach {name net} [list u_bank0 $west_net u_bank1 $west_net u_bank2 $east_net u
   $iterm connect $net
 }
 
-# Root of the top's own tree, behind the delay that meets the partitions
-set top_net $channel_net
-for {set index 0} {$index < $::env(CLOCK_TRUNK_TOP_DELAY)} {incr index} {
-  set top_net [trunk_buffer clock_trunk_delay$index $delay_master [expr {$port_x + ($index + 1) * 2 * $row_height}] \
-    [expr {$channel_y - $row_height / 2}] $top_net]
-}
-set root_net [trunk_buffer clock_trunk_root $trunk_master [expr {$port_x - 2 * $row_height}] \
-  [expr {$channel_y - $row_height / 2}] $top_net]
-foreach iterm $register_pins {
-  $iterm disconnect
-  $iterm connect $root_net
-}
-
-# The tree builder takes the root net, cfg_clk and every clock gate's
-# output below them
-set tree_nets [list [$root_net getName] [[[$block findBTerm cfg_clk] getNet] getName]]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL"} {
-    lappend tree_nets [$gated getName]
-  }
-}
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
-utl::info FLW 920 "Clock trunk: [llength $register_pins] top sinks behind $::env(CLOCK_TRUNK_TOP_DELAY)\
-  delay buffers, [llength $tree_nets] nets for the tree builder"
+utl::info FLW 920 "Clock trunk: [dict size $partition_pins] partition pins on the trunk,\
+  [llength $register_pins] top sinks left to the tree builder"

@@ -17,6 +17,12 @@ export CORE_AREA = 0.54 1.08 385.56 255.96
 export PLACE_DENSITY = 0.60
 export CHANNEL_WIDTH = 10.0
 
+# No rows in the channels between the slices. With rows there, the placer
+# filled the channel between slices 1 and 2 with 700 cells of the port and
+# spine stages, and global routing found 862 nets to take through it
+# across 824 tracks.
+export MACRO_ROWS_HALO_X = 5.0
+
 # Partitions as hardened blocks: abstracts of the routed partitions, one
 # timing view a corner, and their GDS for the merge
 PARTITION_VIEWS = $(PROJECT_ROOT)/build/bank_slice/views/bank_slice $(PROJECT_ROOT)/build/formatter/views/formatter
@@ -32,8 +38,9 @@ export MAX_ROUTING_LAYER = M7
 # The larger spare group stands beside the interrupt logic
 export SPARE_LARGE_PATTERNS = u_reg_block.irq*
 
-# Clock tree: the designed trunk goes in ahead of the tree builder. The
-# flow's settings for the tree are assigned after this file, hence the
-# override.
+# Clock tree: the designed trunk goes in ahead of the tree builder, and
+# the partitions and cfg_clk are delayed to the top's registers after it.
+# The flow's settings for the tree are assigned after this file, hence the
+# overrides.
 override export PRE_CTS_TCL = $(FLOW_DIR)/readout_top/clock_trunk.tcl
-export CLOCK_TRUNK_TOP_DELAY = 5
+override export POST_CTS_TCL = $(FLOW_DIR)/readout_top/clock_balance.tcl
