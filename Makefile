@@ -4,6 +4,7 @@
 
 include tools/flow.mk
 -include tools/layout.mk
+-include tools/timing.mk
 -include tools/xcheck.mk
 -include tools/scan.mk
 
@@ -38,6 +39,21 @@ ci-bench-%:
 
 ci:
 	python3 scripts/ci.py
+
+# Whole sign-off from a clean checkout: every level to GDS, sign-off's run
+# at each level (the partitions first, since the top reads their runs),
+# then the project's own checks of the finished levels
+signoff_cores ?= 6
+
+signoff-%:
+	signoff run signoff/$*.toml -j $(signoff_cores)
+
+signoff:
+	python3 scripts/ci.py signoff
+
+help_lines += "signoff           every level to GDS, sign-off at each level and the project's own checks"
+
+.PHONY: signoff
 
 .PHONY: model ci-model ci
 
