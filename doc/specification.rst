@@ -517,8 +517,12 @@ enables the output registers (a standard register slice).
 
 The spine carries the announcements, line tokens, credits and lines
 through exactly one register stage in each direction. The top merges the
-four slices' ``line_valid``, ``line_data`` and ``line_error`` with an OR
-after that stage. Pass control (``ctl_*``) and status (``sts_*``) pass
+four slices' ``line_valid`` and ``line_error`` with an OR after that
+stage. An idle slice drives zero line data, so ``line_data`` of slices 0
+and 1, and of slices 2 and 3, is ORed ahead of the stage into one register
+for each pair, and the two pairs are ORed after it. Each pair's register
+then sits between its two slices, and only 256 bits from each side run
+along the channel to the formatter. Pass control (``ctl_*``) and status (``sts_*``) pass
 through registers in the top as well. The pass ends, ``busy`` falls and
 ``done`` is set when the ``tlast`` beat is accepted at the ``dma_`` port.
 
@@ -621,7 +625,8 @@ edge   register that the beat reaches
 -1     the credit is captured in the slice's input flop
 0      return-buffer SRAM read (drain read in the cycle after capture)
 1      slice output flop (``line_valid``)
-2      spine stage in the channel, then the OR of the four slices
+2      spine stage in the channel (line data ORed in pairs ahead of it),
+       then the OR of the two pairs
 3      formatter input flop
 4      merge stage (segment and line tagged)
 5      header and lane shift
@@ -864,12 +869,14 @@ Partitions and SRAMs
 ~~~~~~~~~~~~~~~~~~~~
 
 The four slices stand in a row along the south edge, 0 to 3 west to east,
-each under its controller's pins, with channels of 10 um between them.
-Across the die that is 4 x 85 + 3 x 10 = 370 um, leaving 8 um at each side.
+each under its controller's pins, with channels of 12 um between them.
+Across the die that is 4 x 85.3 + 3 x 12 = 377 um, leaving about 4 um at
+each side. The channels between the slices carry wires only, with no rows.
 The formatter spans the north row above slices 1 and 2, centred on the die.
-The height follows from the 1.5:1 ratio: 257 um holds 176 um of slice, a
-channel of up to 12 um for the spine, 51 um of formatter, and about 9 um
-along each of the south and north edges for the port stages.
+The die is 386 x 265 um (1.46:1): 176 um of slice, a channel of 12 um for
+the spine, 51 um of formatter, a band of 10 um along the south edge for
+the memory port stages and one of 14 um along the north edge for the
+``dma_`` stage, whose FIFO holds eight beats of 289 bits.
 
 In a slice the descriptor SRAM (16.72 x 84 um) and one return-buffer SRAM
 stand stacked on the west edge, and the other return-buffer SRAM stands on

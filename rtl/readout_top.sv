@@ -151,7 +151,7 @@ module readout_top
   logic [CHANNELS-1:0]                   spine_line_avail;
   logic [CHANNELS-1:0]                   formatter_line_credit;
   logic [CHANNELS-1:0]                   spine_line_valid;
-  logic [CHANNELS-1:0][LINE_W-1:0]       spine_line_data;
+  logic [1:0][LINE_W-1:0]                line_pair_q;
   logic [CHANNELS-1:0]                   spine_line_error;
   logic                                  merged_line_valid;
   logic [LINE_W-1:0]                     merged_line_data;
@@ -351,10 +351,8 @@ module readout_top
       .formatter_line_credit (formatter_line_credit[n]),
       .slice_line_credit     (slice_line_credit[n]),
       .slice_line_valid      (slice_line_valid[n]),
-      .slice_line_data       (slice_line_data[n]),
       .slice_line_error      (slice_line_error[n]),
       .line_valid            (spine_line_valid[n]),
-      .line_data             (spine_line_data[n]),
       .line_error            (spine_line_error[n]),
       .ctl_start             (ctrl_start[n]),
       .ctl_abort             (ctrl_abort[n]),
@@ -547,9 +545,18 @@ module readout_top
   );
 
   // Lines of the four slices, merged after the spine stage
+  // An idle slice drives zero line data, so the data of slices 0 and 1 and
+  // of slices 2 and 3 are ORed ahead of the spine register. Each pair's
+  // register then sits between its two slices, and only 256 bits from
+  // each side run along the channel to the formatter.
+  always_ff @(posedge core_clk) begin
+    line_pair_q[0] <= slice_line_data[0] | slice_line_data[1];
+    line_pair_q[1] <= slice_line_data[2] | slice_line_data[3];
+  end
+
   assign merged_line_valid = |spine_line_valid;
   assign merged_line_error = |spine_line_error;
-  assign merged_line_data = spine_line_data[0] | spine_line_data[1] | spine_line_data[2] | spine_line_data[3];
+  assign merged_line_data = line_pair_q[0] | line_pair_q[1];
 
   // Formatter
   formatter u_formatter (

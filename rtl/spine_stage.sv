@@ -25,10 +25,8 @@ module spine_stage
   input  logic                 formatter_line_credit,
   output logic                 slice_line_credit,
   input  logic                 slice_line_valid,
-  input  logic [LINE_W-1:0]    slice_line_data,
   input  logic                 slice_line_error,
   output logic                 line_valid,
-  output logic [LINE_W-1:0]    line_data,
   output logic                 line_error,
 
   // Pass control and status
@@ -90,7 +88,6 @@ module spine_stage
     ann_tag <= slice_ann_tag;
     ann_ts <= slice_ann_ts;
     ann_len <= slice_ann_len;
-    line_data <= slice_line_data;
     line_error <= slice_line_error;
   end
 
