@@ -60,7 +60,8 @@ proc register_mean {clock} {
 
 # Puts a buffer between a pin and the net that drives it, beside the pin
 proc buffer_ahead {iterm name} {
-  global block chain_master
+  set block [ord::get_db_block]
+  set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set net [$iterm getNet]
   set inst [odb::dbInst_create $block $chain_master $name]
   set output [odb::dbNet_create $block "${name}_out"]

@@ -5,23 +5,26 @@ export DESIGN_NAME = readout_top
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(FLOW_DIR)/common.mk
 
-# Die of 386 x 257 um (1.5:1): four slices in a row along the south edge
-# with 10 um channels, the formatter above slices 1 and 2, and bands of
-# about 9 um along the south and north edges for the port stages
-export DIE_AREA = 0 0 386.1 257.04
-export CORE_AREA = 0.54 1.08 385.56 255.96
+# Die of 386 x 265 um (1.46:1): four slices in a row along the south edge
+# with 12 um channels, the formatter above slices 1 and 2, a band of 10 um
+# along the south edge for the memory port stages and one of 14 um along
+# the north edge for the dma_ stage. With a north band of 9 um the dma_
+# stage's FIFO spilled into the channel and global routing overflowed
+# above the formatter's stream pins.
+export DIE_AREA = 0 0 386.1 264.6
+export CORE_AREA = 0.54 1.08 385.56 263.52
 
 # The port stages must pack into the edge bands by their pins. At a
 # density of 0.30 the placer pushed most of the dma_ stage out of the
 # north band into the regions beside the formatter.
 export PLACE_DENSITY = 0.60
-export CHANNEL_WIDTH = 10.0
+export CHANNEL_WIDTH = 12.0
 
 # No rows in the channels between the slices. With rows there, the placer
 # filled the channel between slices 1 and 2 with 700 cells of the port and
 # spine stages, and global routing found 862 nets to take through it
 # across 824 tracks.
-export MACRO_ROWS_HALO_X = 5.0
+export MACRO_ROWS_HALO_X = 6.0
 
 # Partitions as hardened blocks: abstracts of the routed partitions, one
 # timing view a corner, and their GDS for the merge
