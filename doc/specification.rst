@@ -936,8 +936,18 @@ stays 45 ps under the 595 ps cap on insertion delay. The ``cfg_clk`` tree,
 whose cap is 714 ps, and the top's flops are balanced to the
 partitions' mean arrival, and skew stays within 100 ps across all levels.
 The controllers and the DMA are balanced to the same root, so the port
-budgets count from that mean arrival. These budgets are estimates until
-the first clock tree is built.
+budgets count from that mean arrival.
+
+The trunk is three BUFx12 stages: one under the clock pins, one in the
+channel midway between the slices' clock pins, and one branch buffer for
+slices 0 and 1 and one for slices 2 and 3. The formatter's pin hangs on
+the channel buffer. The top's own registers stay on the port's net, and the
+tree builder builds their tree from the port, counting the trunk and each
+partition's own tree (the clock tree path in its timing view) as the
+insertion delay behind the trunk's first buffer. After the tree, each
+partition pin gets buffers until its pin arrival plus its own tree meets
+the mean arrival at the top's registers, and ``cfg_clk`` gets buffers at
+its port until its registers' mean meets it too.
 
 Scan and spares
 ~~~~~~~~~~~~~~~

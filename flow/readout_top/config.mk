@@ -5,14 +5,14 @@ export DESIGN_NAME = readout_top
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(FLOW_DIR)/common.mk
 
-# Die of 386 x 265 um (1.46:1): four slices in a row along the south edge
-# with 12 um channels, the formatter above slices 1 and 2, a band of 10 um
+# Die of 386 x 267 um (1.45:1): four slices in a row along the south edge
+# with 12 um channels, the formatter above slices 1 and 2, a band of 12 um
 # along the south edge for the memory port stages and one of 14 um along
 # the north edge for the dma_ stage. With a north band of 9 um the dma_
 # stage's FIFO spilled into the channel and global routing overflowed
 # above the formatter's stream pins.
-export DIE_AREA = 0 0 386.1 264.6
-export CORE_AREA = 0.54 1.08 385.56 263.52
+export DIE_AREA = 0 0 386.1 266.76
+export CORE_AREA = 0.54 1.08 385.56 265.68
 
 # The port stages must pack into the edge bands by their pins. At a
 # density of 0.30 the placer pushed most of the dma_ stage out of the
@@ -38,6 +38,12 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/readout_top/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 export MAX_ROUTING_LAYER = M7
 
+# The channel between the rows is the only way east and west across the
+# die below M7, so the global router is allowed more of each track there.
+# At the platform's 25% on every layer, 0.8% of the die overflowed, most of
+# it along the channel above slices 0 and 1.
+export FASTROUTE_TCL = $(FLOW_DIR)/readout_top/fastroute.tcl
+
 # The larger spare group stands beside the interrupt logic
 export SPARE_LARGE_PATTERNS = u_reg_block.irq*
 
@@ -47,3 +53,6 @@ export SPARE_LARGE_PATTERNS = u_reg_block.irq*
 # overrides.
 override export PRE_CTS_TCL = $(FLOW_DIR)/readout_top/clock_trunk.tcl
 override export POST_CTS_TCL = $(FLOW_DIR)/readout_top/clock_balance.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/readout_top/final_rc.tcl

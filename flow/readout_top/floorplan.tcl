@@ -10,7 +10,8 @@ set channel $::env(CHANNEL_WIDTH)
 set track [layer_pitch M5]
 
 # Four slices in a row along the south edge, 0 to 3 west to east, all R0.
-# A band of 36 rows (9.7 um) below them holds the memory port stages.
+# A band of 44 rows (11.9 um) below them holds the memory port stages. With
+# 36 rows, global routing overflowed along the pins of memory port 1.
 set slices [macros_of bank_slice]
 if {[llength $slices] != 4} {
   error "floorplan: expected four bank slices, found [llength $slices]"
@@ -18,7 +19,7 @@ if {[llength $slices] != 4} {
 lassign [master_size [lindex $slices 0]] slice_width slice_height
 set row_width [expr {4 * $slice_width + 3 * $channel}]
 set row_x0 [expr {($die_x0 + $die_x1 - $row_width) / 2.0}]
-set slice_y [snap [expr {$core_y0 + 36 * [row_height]}] $track]
+set slice_y [snap [expr {$core_y0 + 44 * [row_height]}] $track]
 set slice_x {}
 foreach slice $slices {
   set x [snap [expr {$row_x0 + [llength $slice_x] * ($slice_width + $channel)}] $track]
