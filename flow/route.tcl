@@ -2,12 +2,17 @@
 # The flow repairs slew before it repairs hold, and hold buffers can then
 # drive long wires: the formatter's first routed layout had three pins
 # over the 320 ps limit at SS. Slew is repaired again on the global
-# routes, then setup, since the top lost 250 ps on the buffers that the
-# slew repair alone put on its long wires, and then hold once more.
+# routes, each time followed by setup, since the top lost 250 ps on the
+# buffers that a slew repair alone put on its long wires. Hold comes
+# between the two rounds, and its buffers get the second.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach round {1 2} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  if {$round == 1} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

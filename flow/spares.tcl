@@ -65,8 +65,14 @@ foreach inst [$block getInsts] {
 
 # Points of the rows, sampled every fourth row and every 3 um outside the
 # fixed cells. Every one must be covered, but groups go only where no
-# blockage (such as an SRAM's hold band) lies.
-set blockage_boxes [lmap blockage [$block getBlockages] {$blockage getBBox}]
+# blockage (such as an SRAM's hold band) lies. A blockage that only limits
+# the density does not keep them out.
+set blockage_boxes {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] == 0} {
+    lappend blockage_boxes [$blockage getBBox]
+  }
+}
 set samples {}
 set places {}
 set step [expr {3 * $dbu_per_micron}]

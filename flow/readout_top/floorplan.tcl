@@ -35,6 +35,12 @@ set formatter_x [snap [expr {$middle - $formatter_width / 2.0}] $track]
 set formatter_y [snap [expr {$slice_y + $slice_height + $channel}] $track]
 place_fixed $formatter $formatter_x $formatter_y R0
 
+# The channel between the rows carries every wire from west to east below
+# M7, and its first routed layout left 746 router markers above slices 0
+# and 1, where the placer had packed the pass control's logic. Cells may
+# fill no more than 45% of it.
+create_blockage -region [list $core_x0 [expr {$slice_y + $slice_height}] $core_x1 $formatter_y] -max_density 45
+
 # Halos keep rows and cells off the partitions' edges
 foreach partition [macros_named *] {
   set_macro_halo -macro_name [$partition getName] -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
