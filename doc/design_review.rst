@@ -184,3 +184,14 @@ by their ``+test`` value (specification, Verification).
      - moderate
      - One descriptor burst is outstanding at a time.
      - backpressure (controller model counts outstanding reads)
+   * - R20
+     - The planner closed its open read between segments whenever the
+       slice's announcement queue was full, while the specification said
+       an adjacent segment is always coalesced within the read limits. A
+       mutant without that condition survived, and matched the
+       specification's rule where the RTL did not.
+     - minor
+     - The condition stays: with the queue full the next segment cannot be
+       released until the formatter takes an announcement, which may wait
+       for the open read's lines. The specification now states the cut.
+     - none yet: the bench does not check where reads are cut

@@ -246,7 +246,12 @@ Each segment covers ``ceil(len/32)`` whole 32-byte lines from its address.
 The planner turns released segments into reads of whole lines, at most 16
 lines (512 B) each and never across a 2 KB page. A segment that starts
 exactly where the previous released segment's last line ends is coalesced
-into the same read while the read stays within those limits. Each read
+into the same read while the read stays within those limits. Between
+segments the planner holds its open read for the next segment only while
+the slice's announcement queue has room for it. With the queue full, the
+next segment cannot be released until the formatter takes an announcement,
+which may wait for this read's lines, so the read is issued as it stands.
+Where reads are cut therefore depends on the stream's timing. Each read
 reserves its lines in the return buffer in order (256 lines, used as a
 ring) and takes read ID ``n`` from 0 to 15 in round-robin order; an ID is
 reused only after the last beat of its earlier read has been written.

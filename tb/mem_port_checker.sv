@@ -31,6 +31,7 @@ module mem_port_checker
   bit order_known = 0;
   logic [3:0] oldest_id;
   logic [15:0] issued_ahead;
+  int oldest_seq = 0;
   logic [16:0] open_row [16];
   bit open_row_valid [16];
   int outstanding_by_id [17];
@@ -42,7 +43,11 @@ module mem_port_checker
   logic [4:0] held_id;
   logic [7:0] held_len;
 
+  bit rehearsal = 0;
+
   function automatic string port_name();
+    if (rehearsal)
+      return "rehearsal";
     return $sformatf("mem%0d", CHANNEL);
   endfunction
 
@@ -145,38 +150,198 @@ module mem_port_checker
     if (!order_known) begin
       order_known = 1;
       oldest_id = id[3:0];
+      oldest_seq = 0;
       issued_ahead = '0;
     end
     distance = int'(4'(id[3:0] - oldest_id));
+    note_pick(oldest_seq + distance, address, id[3:0]);
     if (distance != 0) begin
       if (!open_row_valid[bank] || open_row[bank] != address[31:15])
-        fail($sformatf("%s read ID %0d at %h (bank %0d, row %h) issued ahead of the oldest read, ID %0d, without a row hit",
+        complain($sformatf("%s read ID %0d at %h (bank %0d, row %h) issued ahead of the oldest read, ID %0d, without a row hit",
                        port_name(), id, address, bank, address[31:15], oldest_id));
-      if ((pass_control(current_pass) & 32'h100) != 0)
-        fail($sformatf("%s read ID %0d issued ahead of the oldest read, ID %0d, with strict_age set",
+      if (strict_age())
+        complain($sformatf("%s read ID %0d issued ahead of the oldest read, ID %0d, with strict_age set",
                        port_name(), id, oldest_id));
       bypasses++;
       issued_ahead[distance] = 1;
     end else begin
       oldest_id++;
+      oldest_seq++;
       while (issued_ahead[1]) begin
         issued_ahead = issued_ahead >> 1;
         oldest_id++;
+        oldest_seq++;
       end
       issued_ahead = issued_ahead >> 1;
     end
     open_row[bank] = address[31:15];
     open_row_valid[bank] = 1;
+    settle_picks();
+  endfunction
+
+  // Each pick is judged against the reads known to wait beside it. Reads
+  // enter the queue in the order of their IDs, so when a read is issued,
+  // every older read not yet issued is waiting, and so is every read not
+  // yet issued that is older than one issued before. Their addresses show
+  // only when they are issued later, so the pick is judged then, against
+  // the open rows at its own issue: no waiting read may have its row open
+  // unless the issued read has its row open too and is older.
+  typedef struct {
+    int          seq;
+    logic [3:0]  id;
+    logic [31:0] address;
+    int          base;
+    logic [15:0] waiting;
+    logic [16:0] rows [16];
+    bit          rows_valid [16];
+    bit          strict;
+  } pick_t;
+
+  logic [31:0] pick_address [int];
+  logic [3:0] pick_id [int];
+  int newest_issued_seq = -1;
+  int queued_floor = -1;
+  bit queue_full_armed = 0;
+  pick_t picks [$];
+  int picks_checked = 0;
+
+  function automatic void note_pick(int seq, logic [31:0] address, logic [3:0] id);
+    pick_t entry;
+    int bound;
+    if (queue_full_armed) begin
+      queue_full_armed = 0;
+      queued_floor = oldest_seq + 15;
+    end
+    bound = seq > newest_issued_seq ? seq : newest_issued_seq;
+    if (queued_floor > bound)
+      bound = queued_floor;
+    entry.seq = seq;
+    entry.id = id;
+    entry.address = address;
+    entry.base = oldest_seq;
+    entry.waiting = '0;
+    for (int k = 0; k < 16; k++)
+      if (oldest_seq + k <= bound && oldest_seq + k != seq && !pick_address.exists(oldest_seq + k))
+        entry.waiting[k] = 1;
+    entry.rows = open_row;
+    entry.rows_valid = open_row_valid;
+    entry.strict = strict_age();
+    picks.push_back(entry);
+    pick_address[seq] = address;
+    pick_id[seq] = id;
+    if (seq > newest_issued_seq)
+      newest_issued_seq = seq;
+  endfunction
+
+  function automatic bit open_in(pick_t entry, logic [31:0] address);
+    logic [3:0] bank;
+    bank = address[14:11];
+    return entry.rows_valid[bank] && entry.rows[bank] == address[31:15];
+  endfunction
+
+  function automatic string read_at(pick_t entry, logic [3:0] id, logic [31:0] address);
+    string state;
+    state = "";
+    if (open_in(entry, address))
+      state = ", row open";
+    return $sformatf("ID %0d at %h (bank %0d, row %h%s)", id, address, address[14:11], address[31:15], state);
+  endfunction
+
+  function automatic void judge_pick(pick_t entry);
+    bit hit;
+    int seq;
+    string why;
+    hit = open_in(entry, entry.address);
+    why = "with its row open";
+    if (hit)
+      why = "older and with its row open as well";
+    if (entry.strict)
+      return;
+    for (int k = 0; k < 16; k++) begin
+      if (!entry.waiting[k])
+        continue;
+      seq = entry.base + k;
+      if (open_in(entry, pick_address[seq]) && (!hit || seq < entry.seq))
+        complain($sformatf("%s read %s issued while read %s waited, %s", port_name(),
+                           read_at(entry, entry.id, entry.address), read_at(entry, pick_id[seq], pick_address[seq]),
+                           why));
+    end
+    if (entry.waiting != '0)
+      picks_checked++;
+  endfunction
+
+  function automatic void settle_picks();
+    bit ready;
+    int k;
+    k = 0;
+    while (k < picks.size()) begin
+      ready = 1;
+      for (int m = 0; m < 16; m++)
+        if (picks[k].waiting[m] && !pick_address.exists(picks[k].base + m))
+          ready = 0;
+      if (ready) begin
+        judge_pick(picks[k]);
+        picks.delete(k);
+      end else
+        k++;
+    end
+  endfunction
+
+  // The test calls this when the scheduler's queue holds all sixteen read
+  // IDs, so every read up to fifteen past the oldest waits at the next pick
+  function automatic void arm_full_queue();
+    queue_full_armed = 1;
+  endfunction
+
+  function automatic int picks_open();
+    return picks.size();
+  endfunction
+
+  function automatic void clear_order();
+    bypasses = 0;
+    order_known = 0;
+    picks.delete();
+    pick_address.delete();
+    pick_id.delete();
+    newest_issued_seq = -1;
+    queued_floor = -1;
+    queue_full_armed = 0;
+    for (int b = 0; b < 16; b++)
+      open_row_valid[b] = 0;
   endfunction
 
   function automatic void begin_pass();
     descriptor_reads = 0;
-    bypasses = 0;
-    order_known = 0;
     drain_armed = 0;
-    for (int b = 0; b < 16; b++)
-      open_row_valid[b] = 0;
+    clear_order();
     load_segment_lines();
+  endfunction
+
+  // Rehearsal: the test feeds read issues of its own to a checker that
+  // watches no port, and reads back what the order checks found, so that
+  // each check is seen to fire on a known bad order
+  string rehearsal_faults [$];
+
+  function automatic void complain(string message);
+    if (rehearsal)
+      rehearsal_faults.push_back(message);
+    else
+      fail(message);
+  endfunction
+
+  function automatic bit strict_age();
+    return !rehearsal && (pass_control(current_pass) & 32'h100) != 0;
+  endfunction
+
+  function automatic void rehearse(bit full_queue);
+    rehearsal = 1;
+    rehearsal_faults.delete();
+    clear_order();
+    queue_full_armed = full_queue;
+  endfunction
+
+  function automatic void rehearse_issue(logic [31:0] address, logic [4:0] id);
+    check_order(address, id);
   endfunction
 
   // Queue drain. The test arms this when it opens a port whose slice has

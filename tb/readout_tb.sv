@@ -176,6 +176,21 @@ module readout_tb;
     );
   end
 
+  // Watches no port: the test feeds it orders of its own
+  mem_port_checker #(.CHANNEL(0)) u_rehearsal (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .arvalid (1'b0),
+    .arready (1'b0),
+    .araddr  (32'h0),
+    .arid    (5'h0),
+    .arlen   (8'h0),
+    .rvalid  (1'b0),
+    .rready  (1'b0),
+    .rid     (5'h0),
+    .rlast   (1'b0)
+  );
+
   dma_sink u_sink (
     .clk    (core_clk),
     .rst_n  (core_rst_n),
@@ -313,6 +328,21 @@ module readout_tb;
     endcase
   endfunction
 
+  function automatic int picks_open(int c);
+    case (c)
+      0: return channel[0].u_checker.picks_open();
+      1: return channel[1].u_checker.picks_open();
+      2: return channel[2].u_checker.picks_open();
+      default: return channel[3].u_checker.picks_open();
+    endcase
+  endfunction
+
+  function automatic void report_picks(string test);
+    $display("picks judged against waiting reads in test %s: %0d %0d %0d %0d", test, channel[0].u_checker.picks_checked,
+             channel[1].u_checker.picks_checked, channel[2].u_checker.picks_checked,
+             channel[3].u_checker.picks_checked);
+  endfunction
+
   function automatic int drains_checked(int c);
     case (c)
       0: return channel[0].u_checker.drains_checked;
@@ -320,6 +350,13 @@ module readout_tb;
       2: return channel[2].u_checker.drains_checked;
       default: return channel[3].u_checker.drains_checked;
     endcase
+  endfunction
+
+  function automatic void arm_full_queues();
+    channel[0].u_checker.arm_full_queue();
+    channel[1].u_checker.arm_full_queue();
+    channel[2].u_checker.arm_full_queue();
+    channel[3].u_checker.arm_full_queue();
   endfunction
 
   function automatic void arm_drains();
@@ -505,6 +542,10 @@ module readout_tb;
     end
     if (outstanding_reads() != 0)
       fail($sformatf("pass %0d ended with %0d reads outstanding", current_pass, outstanding_reads()));
+    for (int c = 0; c < 4; c++)
+      if (picks_open(c) != 0)
+        fail($sformatf("pass %0d ended with %0d picks of mem%0d not judged, which wait for reads never issued",
+                       current_pass, picks_open(c), c));
     pass_active = 0;
     $display("pass %0d: %0d of %0d segments in %0d beats, %0d cycles from start, bypasses %0d %0d %0d %0d",
              current_pass, u_scoreboard.segment, pass_segments(current_pass), u_scoreboard.beats,
@@ -637,6 +678,8 @@ module readout_tb;
     u_scoreboard.measure(beats / 10, beats - beats / 10);
     run_pass(0, 80000);
     $display("FIGURE large_segment_utilization_pct %.2f", u_scoreboard.measured);
+    for (int p = 1; p < pass_count(); p++)
+      run_pass(p, 80000);
   endtask
 
   // Register port behaviour
@@ -723,11 +766,56 @@ module readout_tb;
     run_pass(5, 60000);
   endtask
 
+  // Every scenario of pick_faults.hex must make the order checks report a
+  // fault, or leave a pick unjudged, before they are trusted with the
+  // engine's own reads
+  localparam logic [31:0] FAULTS_MAGIC = 32'h5049_434B;
+
+  logic [127:0] fault_words [0:255];
+
+  task automatic rehearse_pick_checks();
+    int word;
+    int kind;
+    int count;
+    logic [127:0] header;
+    logic [127:0] issue;
+    $readmemh("tests/cases/pick_faults.hex", fault_words);
+    if (fault_words[0][127:96] !== FAULTS_MAGIC || fault_words[0][63:32] == 0)
+      fail("tests/cases/pick_faults.hex is missing or holds no scenario");
+    word = 1;
+    for (int s = 0; s < int'(fault_words[0][63:32]); s++) begin
+      header = fault_words[word++];
+      kind = int'(header[7:0]);
+      count = int'(header[31:16]);
+      u_rehearsal.rehearse(header[8]);
+      for (int k = 0; k < count; k++) begin
+        issue = fault_words[word++];
+        u_rehearsal.rehearse_issue(issue[31:0], issue[36:32]);
+      end
+      if (kind > 1)
+        fail($sformatf("pick fault scenario %0d has an unknown kind %0d", s, kind));
+      if (kind == 0 && u_rehearsal.rehearsal_faults.size() == 0)
+        fail($sformatf("pick fault scenario %0d passed the order checks", s));
+      if (kind == 1 && u_rehearsal.picks_open() == 0)
+        fail($sformatf("pick fault scenario %0d left no pick unjudged", s));
+      if (kind == 0)
+        $display("pick fault scenario %0d reported: %s", s, u_rehearsal.rehearsal_faults[0]);
+      else
+        $display("pick fault scenario %0d left %0d pick unjudged", s, u_rehearsal.picks_open());
+    end
+  endtask
+
   // Passes 2 and 3 put row hits behind row misses, and a slow controller
-  // lets the scheduler's queue grow. The later passes fill every queue.
+  // lets the scheduler's queue grow. Passes 4 to 15 fill every queue and
+  // drain it, 16 and 17 mix short reads over a few rows behind a slow
+  // address port, and the later passes fill the queues and let them go
+  // slowly while new reads join.
   localparam int FILL_PASS = 4;
+  localparam int MIX_PASS = 16;
+  localparam int SPREAD_PASS = 18;
 
   task automatic test_backpressure();
+    rehearse_pick_checks();
     heavy_traffic();
     reg_write(REG_IRQ_ENABLE, 32'h3);
     for (int p = 0; p < FILL_PASS; p++) begin
@@ -735,8 +823,18 @@ module readout_tb;
         set_memory(10, 25, 12, 20, 80, 30, 0);
       run_pass(p, 150000);
     end
-    for (int p = FILL_PASS; p < pass_count(); p++)
+    for (int p = FILL_PASS; p < MIX_PASS; p++)
       queue_fill_pass(p);
+
+    // Short reads over a few rows, with an address port that takes one
+    // read in about sixteen cycles and a controller that answers at once
+    for (int p = MIX_PASS; p < SPREAD_PASS; p++) begin
+      set_memory(6, 0, 1, 8, 8, 0, 0);
+      set_stream(0, 1, 0, 1);
+      run_pass(p);
+    end
+    for (int p = SPREAD_PASS; p < pass_count(); p++)
+      queue_fill_pass(p, OPEN_SLOW);
   endtask
 
   // Each slice fills its scheduler's queue behind a descriptor read that
@@ -751,7 +849,9 @@ module readout_tb;
   localparam int FILL_HELD_BURST = 3;
   localparam int FILL_DRAIN_LATENCY = 200;
 
-  task automatic queue_fill_pass(int pass);
+  typedef enum {OPEN_DRAIN, OPEN_SLOW} opening_t;
+
+  task automatic queue_fill_pass(int pass, opening_t opening = OPEN_DRAIN);
     int reads [4];
     int drains [4];
     int quiet;
@@ -812,6 +912,18 @@ module readout_tb;
     for (int c = 0; c < 4; c++)
       if (mem_arvalid[c] !== 1'b1 || mem_arid[c] !== 5'd16)
         fail($sformatf("pass %0d: mem%0d no longer shows the held descriptor read", pass, c));
+
+    // Without the drain check the ports open slowly and reads return at
+    // once, so each read issued makes room for a new one in its slot
+    if (opening == OPEN_SLOW) begin
+      set_memory(10, 0, 1, 4, 4, 0, 0);
+      arm_full_queues();
+      for (int c = 0; c < 4; c++)
+        ar_hold[c] = 0;
+      wait_end(40000);
+      check_results(pass);
+      return;
+    end
 
     // Reads issued now return only after every queue is empty
     for (int c = 0; c < 4; c++) begin
@@ -1174,6 +1286,7 @@ module readout_tb;
     core_cycles(20);
     if (pass_active || outstanding_reads() != 0)
       fail("the run ended with a pass or reads still open");
+    report_picks(test);
     $display("BENCH PASS");
     $finish;
   end

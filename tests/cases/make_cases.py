@@ -65,14 +65,17 @@ class Case:
         self.index_slot = 0
 
     def add_pass(self, indexes, single=False, channel=0, strict_age=False, error_beats=(),
-                 base_low_bits=0):
-        """indexes maps a channel to its list of descriptor words. Returns the pass number."""
+                 base_low_bits=0, index_bases=None):
+        """indexes maps a channel to its list of descriptor words, and index_bases
+        may place each channel's index elsewhere. Returns the pass number."""
         bases = [0] * model.CHANNELS
         counts = [0] * model.CHANNELS
         words = [[] for _ in range(model.CHANNELS)]
         for c in range(model.CHANNELS):
             entries = indexes.get(c, [])
             base = INDEX_AREA + self.index_slot * 0x10000
+            if index_bases is not None:
+                base = index_bases[c]
             self.index_slot += 1
             assert len(entries) <= 0x1000
             for k, word in enumerate(entries):
@@ -114,6 +117,10 @@ class Case:
                  f"case {self.name}, do not edit"]
         lines += [f"{word:032x}" for word in self.words()]
         return "\n".join(lines) + "\n"
+
+    def summary(self):
+        beats = sum(len(entry["result"].beats) for entry in self.passes)
+        return f"{len(self.passes)} passes, {beats} beats"
 
 
 def records_of(result):
@@ -262,6 +269,14 @@ def large(rng):
     layout = Layout()
     number = case.add_pass(round_robin(rng, layout, 8, lambda rng: model.SEG_LEN_MAX))
     assert_quiet(case, number)
+
+    # Segments of 16 KB and a little more among short ones. A slice releases
+    # segments while the merge waits on another channel, so these long
+    # lengths pass through the entries of its announcement queue.
+    def lengths(rng):
+        return 16384 + rng.randrange(0, 1024, 8) if rng.randrange(3) == 0 else rng.randrange(64, 257, 8)
+    number = case.add_pass(round_robin(rng, layout, 64, lengths))
+    assert_quiet(case, number)
     return case
 
 
@@ -286,6 +301,7 @@ def single(rng):
     number = case.add_pass({0: [descriptor(7, layout.place(0, 112), 112, 0)]}, single=True)
     beats = case.passes[number]["result"].beats
     assert len(beats) == 5 and beats[-1][1] == 0
+
     return case
 
 
@@ -503,17 +519,25 @@ FILL_SEGMENTS = [
 FILL_FIRST = 9
 
 
-def queue_fill(rng, number, count=50):
+def queue_fill(rng, number, count=50, row=None, spread=False, tail=()):
     """A 2 KB segment in each channel, first in the stream, then small
     segments that each end one or two lines into the next page, so that
-    each gives two reads of one or two lines. Segments may share lines."""
-    row = 0x2400 + 0x10 * number
+    each gives two reads of one or two lines. Segments may share lines.
+    The segments after the fill take their pages from tail, then, with
+    spread, from the pages of the fill, so that new reads meet the waiting
+    ones in their banks."""
+    if row is None:
+        row = 0x2400 + 0x10 * number
     indexes = {}
     for channel in range(model.CHANNELS):
         entries = [descriptor(1000 + channel, (row + 8) << 15 | 8 << 11, 2048, channel)]
         for k in range(count - 1):
             if FILL_FIRST <= k < FILL_FIRST + 8:
                 bank, offset = FILL_SEGMENTS[number][k - FILL_FIRST]
+            elif FILL_FIRST + 8 <= k < FILL_FIRST + 8 + len(tail):
+                bank, offset = tail[k - FILL_FIRST - 8]
+            elif spread and k >= FILL_FIRST + 8:
+                bank, offset = rng.choice(FILL_SEGMENTS[number])
             else:
                 bank, offset = 10 + k % 2, 4 + k % 3
             before = rng.randrange(1, 3)
@@ -521,6 +545,36 @@ def queue_fill(rng, number, count=50):
             page = (row + offset) << 15 | bank << 11
             entries.append(descriptor(2000 + 8 * k + channel, page + 2048 - 32 * before,
                                       32 * (before + after), channel))
+        indexes[channel] = entries
+    return indexes
+
+
+# Index bases just below a carry into a high address bit, so that the
+# second descriptor burst of each channel carries into bit 30, 28, 31 and 24.
+# The row mix passes use them, with 90 descriptors each, so every index also
+# ends in a short burst.
+CARRY_BASES = [0x3FFF_FF00, 0x0FFF_FF00, 0x7FFF_FF00, 0x00FF_FF00]
+
+
+def row_mix(rng, first_row, count=90):
+    """Segments that start one or two lines before the end of a page and
+    end one or two lines into the next, so that each gives two reads, in
+    banks b and b + 1 of one row. The pages are drawn from two rows of
+    three bank pairs. With a slow address port many reads wait in the
+    scheduler, row hits beside misses, and leave it out of order. No
+    segment starts where another ends, so none is coalesced."""
+    indexes = {}
+    for channel in range(model.CHANNELS):
+        entries = []
+        ts = 3000 + channel
+        for _ in range(count):
+            bank = rng.choice((2, 7, 12))
+            row = first_row + rng.randrange(2)
+            before = rng.randrange(1, 3)
+            after = rng.randrange(1, 3)
+            page = row << 15 | bank << 11
+            ts += 4 * rng.randrange(1, 50)
+            entries.append(descriptor(ts, page + 2048 - 32 * before, 32 * (before + after), channel))
         indexes[channel] = entries
     return indexes
 
@@ -538,6 +592,25 @@ def backpressure(rng):
     for number in range(len(FILL_SEGMENTS)):
         index = case.add_pass(queue_fill(rng, number))
         assert_quiet(case, index)
+
+    # Row mix under a slow address port, after the fills
+    for number in range(2):
+        index = case.add_pass(row_mix(rng, 0x2800 + 4 * number), index_bases=CARRY_BASES)
+        assert_quiet(case, index)
+
+    # Fills that are let go with a slow address port and fast returns, so
+    # that new reads join a full queue in the slots of those issued
+    for number in range(4):
+        index = case.add_pass(queue_fill(rng, number, 90, 0x2A00 + 0x10 * number, spread=True))
+        assert_quiet(case, index)
+
+    # The first two segments after the fill begin on the page of the last
+    # read of the fill, which stays closed until that read is issued as
+    # the oldest. Their first reads then wait beside it, and its issue
+    # must turn both into row hits.
+    bank, offset = FILL_SEGMENTS[0][-1]
+    index = case.add_pass(queue_fill(rng, 0, 60, 0x2C00, tail=[(bank + 1, offset)] * 2))
+    assert_quiet(case, index)
     return case
 
 
@@ -641,8 +714,59 @@ def timestamps(rng):
     return case
 
 
+class PickFaults:
+    """Orders of read issues that break the scheduler's pick rule, which the
+    testbench feeds to its order checks to see each of them fire. A
+    scenario expects either a reported fault or a pick left unjudged."""
+
+    MAGIC = 0x5049434B
+    FAULT = 0
+    UNJUDGED = 1
+
+    def __init__(self):
+        self.name = "pick_faults"
+        self.scenarios = []
+
+    def add(self, kind, issues, full_queue=False):
+        self.scenarios.append((kind, full_queue, issues))
+
+    def text(self):
+        words = [self.MAGIC << 96 | VERSION << 64 | len(self.scenarios) << 32]
+        for kind, full_queue, issues in self.scenarios:
+            words.append(kind | int(full_queue) << 8 | len(issues) << 16)
+            words += [page | read_id << 32 for read_id, page in issues]
+        lines = [f"// Generated by tests/cases/make_cases.py; case {self.name}, do not edit"]
+        lines += [f"{word:032x}" for word in words]
+        return "\n".join(lines) + "\n"
+
+    def summary(self):
+        return f"{len(self.scenarios)} scenarios"
+
+
+def page_of(bank, row):
+    return row << 15 | bank << 11
+
+
+def pick_faults(rng):
+    faults = PickFaults()
+
+    # ID 3 passes ID 2 on the same open row
+    faults.add(PickFaults.FAULT, [(0, page_of(1, 1)), (3, page_of(1, 1)), (2, page_of(1, 1)),
+                                  (1, page_of(2, 2))])
+
+    # With all sixteen IDs queued, the oldest read, a row miss, goes while
+    # ID 5 waits with its row open
+    issues = [(0, page_of(15, 1))]
+    issues += [(k, page_of(15, 1) if k == 5 else page_of(k, 0x100 + k)) for k in range(1, 16)]
+    faults.add(PickFaults.FAULT, issues, full_queue=True)
+
+    # ID 2 passes ID 1, which is never issued
+    faults.add(PickFaults.UNJUDGED, [(0, page_of(1, 1)), (2, page_of(1, 1))])
+    return faults
+
+
 CASE_BUILDERS = [workload, large, single, drops, malformed, errors, backpressure, abort,
-                 core_reset, cfg_reset, both_resets, timestamps]
+                 core_reset, cfg_reset, both_resets, timestamps, pick_faults]
 
 
 def main():
@@ -662,8 +786,7 @@ def main():
                 stale.append(path.name)
             continue
         path.write_text(text)
-        beats = sum(len(entry["result"].beats) for entry in case.passes)
-        print(f"{case.name}: {len(case.passes)} passes, {beats} beats")
+        print(f"{case.name}: {case.summary()}")
     if stale:
         print("out of date: " + ", ".join(stale))
         sys.exit(1)
