@@ -17,7 +17,17 @@ export CORE_AREA = 0.54 1.08 385.56 265.68
 # The port stages must pack into the edge bands by their pins. At a
 # density of 0.30 the placer pushed most of the dma_ stage out of the
 # north band into the regions beside the formatter.
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
+
+# The channel between the rows carries every wire from west to east below
+# M7. At a density of 0.60 the placer packed 2,338 cells of pass control
+# and register logic into its part above slices 0 and 1, and detailed
+# routing left 746 markers there, most of them end-of-line spacing on M2
+# and M4 by crowded pins. A soft blockage over that part moved the logic
+# north but overflowed global routing along the rest of the channel. Here
+# the density is lowered and every cell keeps a site free on each side.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export CHANNEL_WIDTH = 12.0
 
 # No rows in the channels between the slices. With rows there, the placer

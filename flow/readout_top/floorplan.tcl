@@ -35,18 +35,6 @@ set formatter_x [snap [expr {$middle - $formatter_width / 2.0}] $track]
 set formatter_y [snap [expr {$slice_y + $slice_height + $channel}] $track]
 place_fixed $formatter $formatter_x $formatter_y R0
 
-# The channel between the rows carries every wire from west to east below
-# M7, and the first routed layout left 746 router markers in it above
-# slices 0 and 1, where the placer had packed 2,338 cells of pass control
-# and register logic. Its west part, up to a fifth of the way along the
-# formatter, is kept free of logic for global placement, which moves that
-# logic into the open region north of it. Repair and hold buffers may
-# still be legalized into it. A partial blockage cannot serve here: taps
-# and spares are fixed in the channel's rows, and legalization refuses a
-# fixed cell under one.
-create_blockage -region [list $core_x0 [expr {$slice_y + $slice_height}] \
-  [expr {$formatter_x + 0.2 * $formatter_width}] $formatter_y] -soft
-
 # Halos keep rows and cells off the partitions' edges
 foreach partition [macros_named *] {
   set_macro_halo -macro_name [$partition getName] -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
