@@ -14,3 +14,18 @@ bank_slice,setup_slack_ns,0.06135
 bank_slice,synth_cells,19573
 bank_slice,timed_endpoints,28752
 bank_slice,wire_length_um,199549
+formatter,bench_large_segment_utilization_pct,52.38
+formatter,bench_single_channel_utilization_pct,49.22
+formatter,bench_stream_utilization_pct,99.87
+formatter,cell_area_um2,2205.78
+formatter,core_area_um2,10265.6
+formatter,die_area_um2,10774.5
+formatter,excepted_endpoints,0
+formatter,exceptions,2
+formatter,hold_slack_ns,0.008059
+formatter,period_ns,1.06667
+formatter,power_mw,21.1838
+formatter,setup_slack_ns,0.107722
+formatter,synth_cells,10977
+formatter,timed_endpoints,14004
+formatter,wire_length_um,192068

@@ -25,9 +25,10 @@ export PLACE_DENSITY = 0.50
 # routing left 746 markers there, most of them end-of-line spacing on M2
 # and M4 by crowded pins. A soft blockage over that part moved the logic
 # north but overflowed global routing along the rest of the channel. Here
-# the density is lowered and every cell keeps a site free on each side.
+# the density is lowered and global placement counts a free site on each
+# side of every cell. Legalization keeps no such padding, since the fixed
+# spares and scan port flops abut and fail its padding check.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export CHANNEL_WIDTH = 12.0
 
 # No rows in the channels between the slices. With rows there, the placer
