@@ -67,3 +67,6 @@ override export POST_CTS_TCL = $(FLOW_DIR)/readout_top/clock_balance.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/readout_top/final_rc.tcl
+
+# Detailed routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/readout_top/route_eco.tcl
