@@ -48,7 +48,7 @@ define layout_level
 $(1)_NETLIST ?= build/$(1)/synth/synth.v
 $(1)_SDC ?= constraints/$(1).func.sdc
 $(1)_LAYOUT_INPUTS = $$($(1)_NETLIST) $$($(1)_SDC) $$(wildcard constraints/$(1).budgets.sdc) \
-  $$(LAYOUT_FLOW_FILES) $$($(1)_LAYOUT_EXTRA) $$(filter-out flow/$(1)/clock_%.tcl,$$(wildcard flow/$(1)/*))
+  $$(LAYOUT_FLOW_FILES) $$($(1)_LAYOUT_EXTRA) $$(filter-out flow/$(1)/clock_%.tcl flow/$(1)/route_%.tcl,$$(wildcard flow/$(1)/*))
 
 # Content of the inputs: the file changes only when one of them does
 build/$(1)/layout.sha256: FORCE $$($(1)_NETLIST)
@@ -191,7 +191,7 @@ $(1)_ROUTE_RESULTS := build/$(1)/route/results/asap7/$(1)/base
 
 $(call route_stamp,$(1),cts,build/$(1)/placed.odb $(ROUTE_CTS_FILES) $(wildcard flow/$(1)/clock_*.tcl),$(ROUTE_CTS_LIMITS))
 $(call route_stamp,$(1),grt,$$($(1)_ROUTE_RESULTS)/4_cts.odb $(ROUTE_GRT_FILES))
-$(call route_stamp,$(1),drt,$$($(1)_ROUTE_RESULTS)/5_1_grt.odb $(ROUTE_DRT_FILES))
+$(call route_stamp,$(1),drt,$$($(1)_ROUTE_RESULTS)/5_1_grt.odb $(ROUTE_DRT_FILES) $(wildcard flow/$(1)/route_*.tcl))
 $(call route_stamp,$(1),final,$$($(1)_ROUTE_RESULTS)/5_route.odb $(ROUTE_FINAL_FILES))
 
 # The placed database and its constraints start the route folder
