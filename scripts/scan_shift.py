@@ -370,7 +370,7 @@ def role(design, instance):
     if re.match(r"^(DFF|DHL|DLL|SDF)", name):
         return "flop"
     if len(cell.inputs()) == 1 and len(cell.outputs()) == 1:
-        if name.startswith("INV"):
+        if name.startswith(("INV", "CKINVDC")):
             return "inverter"
         if name.startswith(("BUF", "HB")):
             return "buffer"
