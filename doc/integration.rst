@@ -1,7 +1,7 @@
 Readout engine: integration notes
 =================================
 
-``readout_top`` is a hard block in ASAP7, 386 x 265 um in its present
+``readout_top`` is a hard block in ASAP7, 386 x 267 um in its present
 outline, that reads trigger segments from four LPDDR5X controllers and
 sends them to the host DMA as one AXI4-Stream. It has four AXI4 read
 masters (``mem0_`` to ``mem3_``), one 256-bit AXI4-Stream master (``dma_``)

@@ -870,6 +870,31 @@ SRAM figure here, hold included, is an estimate. The 119,000 cells held as
 the target are placed cells without taps, fill and decap, summed over the
 six partition instances and the top.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``61f0b50``. Any later change to it needs a
+reason from a report, a review or a failing test, named in its commit. At
+the freeze the routed levels measure as follows, with the outline that the
+starting utilization above gives each partition.
+
+=============== ============== =========== ============== =====================
+level           cells and taps SRAM area   core at start  outline
+=============== ============== =========== ============== =====================
+``bank_slice``  4,364 um2      4,213 um2   16,496 um2     95.7 x 176.6 um
+                                           at 52%
+``formatter``   2,245 um2      3,112 um2   9,922 um2      204.1 x 51.0 um
+                                           at 54%
+``readout_top`` 3,692 um2                                 die 427 x 285 um
+=============== ============== =========== ============== =====================
+
+The SRAM stacks fix both partitions' heights, so the utilization sets their
+widths. Four slices of 95.7 um with 12 um channels and margins make a die
+about 427 um wide, and 285 um tall at 1.5:1, above the 266 um that the
+rows, the channel and the port bands need. The present layouts keep the
+first outlines (85.3 x 176.6 um, 211.1 x 51.0 um, 386.1 x 266.8 um), in
+which the slice is routed at 58.4%.
+
 Partitions and SRAMs
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -878,8 +903,8 @@ each under its controller's pins, with channels of 12 um between them.
 Across the die that is 4 x 85.3 + 3 x 12 = 377 um, leaving about 4 um at
 each side. The channels between the slices carry wires only, with no rows.
 The formatter spans the north row above slices 1 and 2, centred on the die.
-The die is 386 x 265 um (1.46:1): 176 um of slice, a channel of 12 um for
-the spine, 51 um of formatter, a band of 10 um along the south edge for
+The die is 386 x 267 um (1.45:1): 176 um of slice, a channel of 12 um for
+the spine, 51 um of formatter, a band of 12 um along the south edge for
 the memory port stages and one of 14 um along the north edge for the
 ``dma_`` stage, whose FIFO holds eight beats of 289 bits.
 
