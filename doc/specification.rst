@@ -1017,7 +1017,9 @@ workload         Merged passes of 512 B to 8 KB segments in rounds of one
                  cycles in the steady window, at least 99). A second phase
                  sends 64 B segments at full rate.
 large            Merged passes of 64 KB segments. The same figure is printed
-                 and expected near 53.
+                 and expected near 53. A later pass mixes segments of 16 KB
+                 and more with short ones, so that every entry of each
+                 slice's announcement queue carries a long length.
 single           Single-channel passes on each channel, with the figure near
                  50, and a pass of one 112 B segment, whose 16 lanes leave
                  the ``tlast`` beat empty.
@@ -1033,7 +1035,13 @@ backpressure     Random ``arready``, gaps in ``rvalid``, reads returned out of
                  order and ``dma_tready`` stalls of 1 to 300 cycles. Later
                  passes hold each slice's descriptor read at the pins until
                  its scheduler holds 16 reads, then check every issue of the
-                 drain against the pick rule.
+                 drain against the pick rule. Others send many short reads
+                 over a few rows behind a slow address port, with index
+                 bases just below a carry into high address bits, let full
+                 queues go slowly while reads return fast, and land segments
+                 on the page of the last read of a fill. Three wrong issue
+                 orders are fed to a checker of their own and must be
+                 caught.
 abort            Abort in mid-segment, between segments, while idle, and while
                  a slice off the stream plans a 64 KB segment, each followed
                  by a pass that must match the model.
