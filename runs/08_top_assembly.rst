@@ -66,3 +66,38 @@ The skew runs from the top's memory port stages in the south band (the
 earliest, 369 ps) to registers deep in the slices (472 ps). The channel
 width comes from the floorplan snapping each slice's position down to the
 M5 track pitch, where it should snap their pitch.
+
+The top's whole sign-off (``signoff run signoff/readout_top.toml
+--record``, about 100 minutes on six cores, most of it in DRC) ended in
+SIGNOFF FAIL with 18 checks passed: lock, size, design, placement, grid,
+bench, coverage, corners, macros, exceptions, clocks, constrained, sdc,
+routing, LVS, mutants, levels (both partitions' runs pass on the same GDS
+and RTL) and goals. What failed::
+
+  FAIL  parasitics   2 of 28237 loaded nets have no or partial parasitics:
+                     scan_chain0_end, scan_chain1_end
+  FAIL  electrical   slew/func/SS: 33 pins over; worst _17829_/A 0.3932 ns
+                     (at most 0.32)
+  FAIL  slack        hold/func/FF: -0.00061 ns, scan_in[9] to
+                     scan_in_stage[9]$_DFF_P_/SI
+  FAIL  drc          rule/V6.S.1-2-3: 24401 of 'Min. spacing between V6 :
+                     45nm' (the top's M6 to M7 via arrays)
+  ERROR gatesim, equiv, rtl, structure, crossings, power, ir:
+                     Cannot add cell `\scan_chain0_end' because a signal
+                     with the same name was already created
+
+The last is a fault of our scan stitcher: at the top, where a chain ends in
+a port flop, it names the end inverter and its output net alike, and the
+netlist reader refuses the pair. The partitions end their chains on their
+ports and have no such net. The same pair is what the parasitics check
+could not match. Seven checks therefore did not run on the top. The via
+spacing needs a wider ``-cut_pitch`` on the top grid's M6 to M7
+connection. Every miss is listed in ``signoff/pending``; the excerpt is in
+``runs/excerpts/readout_top_signoff.txt``.
+
+An ECO trial on the routed top (slew repair with a 20% margin, hold
+repair, incremental global route and a detailed route of the 2,048 nets of
+changed or moved cells) routed clean and met hold (+11.2 ps), but left
+setup at -17.3 ps and the worst slew at 471 ps, where the new routes went
+round the crowded corner. It is not in the flow.
+

@@ -16,4 +16,4 @@ the top, unless the row says otherwise.
    05, "depth 17, scan port flops, registered counter events", detailed placement, "slice +75, formatter +79, top -148 before repair, +96 after", "top -332 before repair", not run, not run, not run, "118,469 placed"
    06, "bank slice to GDS, first whole sign-off", "GDS, sign-off (fails on mutants only)", "+61 at SS", 0, "+0.9 at FF", 0, 0, "23,689 in the slice"
    07, "spares, 20 ps minimum input delay, formatter SRAMs on tracks, slew repair behind hold, sharper bench", "GDS, whole sign-off of both partitions: SIGNOFF PASS", "slice +68.0, formatter +107.7", 0, "slice +9.8, formatter +8.1 at FF", 0, 0, "25,182 in the slice, 14,749 in the formatter"
-   08, "top from the routed partitions: clock trunk, line merge in pairs, die 386 x 267 um, density 0.50, second detailed route", "GDS, whole sign-off of the top on record (fails: see the run)", "top +125 (flow), flat +67.6", 0, "flat +4.8 at FF, the top's own run -0.6", 0, "0 after the second detailed route", "26,066 in the top; 141,543 routed in all"
+   08, "top from the routed partitions: clock trunk, line merge in pairs, die 386 x 267 um, density 0.50, second detailed route", "GDS, whole sign-off of the top on record: SIGNOFF FAIL, 18 checks passed", "top +125 (flow), flat +67.6", 0, "flat +4.8 at FF, the top's own run -0.6", 0, "0 after the second detailed route", "26,066 in the top; 141,543 routed in all"
