@@ -1,6 +1,8 @@
 # Layout through detailed placement: OpenROAD-flow-scripts run on laypnr,
 # with the settings and hooks of flow/. Each level is placed again when
-# the content of one of its inputs changes.
+# the content of one of its inputs changes. The stock flow's make runs one
+# job at a time: under make -j it looks for the floorplan's SDC before the
+# step that writes it has run.
 
 LAYOUT_TOOL := /usr/local/bin/laypnr
 LAYOUT_RUN := $(LAYOUT_TOOL) -threads 4 -exit
@@ -60,7 +62,7 @@ build/$(1)/placed.def: build/$(1)/layout.sha256
 	@echo "Placing $(1): floorplan, scan, power grid, global and detailed placement"
 	@rm -rf build/$(1)/orfs build/$(1)/stages build/$(1)/reports
 	@mkdir -p build/$(1)/stages
-	@$$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+	@$$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
 	  OPENROAD_EXE=$$(LAYOUT_TOOL) \
 	  SYNTH_NETLIST_FILES=$$(abspath $$($(1)_NETLIST)) \
@@ -143,13 +145,13 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_image,$(level))))
 
 layout-images: $(foreach level,$(LAYOUT_LEVELS),doc/images/$(level).png)
 
-# Clock tree, routing and finishing of a partition. The stock flow goes on
+# Clock tree, routing and finishing of a level. The stock flow goes on
 # from the placed database in build/LEVEL/route, with the settings of
-# flow/route.mk, one stage at a time. Each stage keeps its database and
-# runs again only when the content of its hooks or of the stage before it
-# changes. A stage whose database comes out the same leaves the later
-# ones as they are. The finished DEF, GDS and netlist go to
-# build/LEVEL/final.
+# flow/route.mk and the level's config.mk, one stage at a time. Each stage
+# keeps its database and runs again only when the content of its hooks,
+# of those settings or of the stage before it changes. A stage whose
+# database comes out the same leaves the later ones as they are. The
+# finished DEF, GDS and netlist go to build/LEVEL/final.
 help_lines += "route-LEVEL       clock tree, timing repair and routing of a partition into build/LEVEL/route"
 help_lines += "final-LEVEL       fill, final report and GDS of a routed partition into build/LEVEL/final"
 
@@ -165,9 +167,11 @@ ROUTE_FINAL_FILES := flow/route.mk flow/finish.tcl
 .PHONY: $(addprefix route-,$(LAYOUT_LEVELS)) $(addprefix final-,$(LAYOUT_LEVELS))
 
 # $(call route_flow,LEVEL,TARGETS,LOG): the stock flow's own targets on
-# the level's route folder
+# the level's route folder, one after the other: under make -j they ran
+# side by side, and the fill step read the routed database of the run
+# before
 define route_flow
-	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	@$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/route.mk LAYOUT_LEVEL=$(1) \
 	  WORK_HOME=$(CURDIR)/build/$(1)/route \
 	  OPENROAD_EXE=$(LAYOUT_TOOL) \
@@ -189,10 +193,10 @@ endef
 define layout_route
 $(1)_ROUTE_RESULTS := build/$(1)/route/results/asap7/$(1)/base
 
-$(call route_stamp,$(1),cts,build/$(1)/placed.odb $(ROUTE_CTS_FILES) $(wildcard flow/$(1)/clock_*.tcl),$(ROUTE_CTS_LIMITS))
-$(call route_stamp,$(1),grt,$$($(1)_ROUTE_RESULTS)/4_cts.odb $(ROUTE_GRT_FILES))
-$(call route_stamp,$(1),drt,$$($(1)_ROUTE_RESULTS)/5_1_grt.odb $(ROUTE_DRT_FILES) $(wildcard flow/$(1)/route_*.tcl))
-$(call route_stamp,$(1),final,$$($(1)_ROUTE_RESULTS)/5_route.odb $(ROUTE_FINAL_FILES))
+$(call route_stamp,$(1),cts,build/$(1)/placed.odb $(ROUTE_CTS_FILES) flow/$(1)/config.mk $(wildcard flow/$(1)/clock_*.tcl),$(ROUTE_CTS_LIMITS))
+$(call route_stamp,$(1),grt,$$($(1)_ROUTE_RESULTS)/4_cts.odb $(ROUTE_GRT_FILES) flow/$(1)/config.mk $(wildcard flow/$(1)/route_global.tcl flow/$(1)/clock_procs.tcl))
+$(call route_stamp,$(1),drt,$$($(1)_ROUTE_RESULTS)/5_1_grt.odb $(ROUTE_DRT_FILES) flow/$(1)/config.mk $(wildcard flow/$(1)/route_*.tcl))
+$(call route_stamp,$(1),final,$$($(1)_ROUTE_RESULTS)/5_route.odb $(ROUTE_FINAL_FILES) flow/$(1)/config.mk)
 
 # The placed database and its constraints start the route folder
 $$($(1)_ROUTE_RESULTS)/4_cts.odb: build/$(1)/route/cts.sha256
