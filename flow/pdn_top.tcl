@@ -15,7 +15,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stack from the rails to M7 puts its V6 cuts in one row under each
+# M7 strap. At the default pitch they stand 34 nm apart, under the deck's
+# 45 nm (V6.S.1-2-3: 24,401 markers at the first sign-off), so they go at
+# 0.078 um, which leaves 46 nm.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 
 # V8 cuts at the default pitch break the GDS check, so they are spread to

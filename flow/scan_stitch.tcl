@@ -494,7 +494,9 @@ foreach chain $chains {
     # Into the port flop by the scan_out pin
     set tail_input [[dict get $chain tail] findITerm SI]
     if {$end_inverter ne "NULL"} {
-      set previous [odb::dbNet_create $block "scan_chain${chain_index}_end"]
+      # The net is named apart from the inverter: a netlist that names an
+      # instance and a net alike is refused by netlist readers
+      set previous [odb::dbNet_create $block "scan_chain${chain_index}_end_out"]
       [$end_inverter findITerm Y] connect $previous
     }
     $tail_input connect $previous

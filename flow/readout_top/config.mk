@@ -65,6 +65,15 @@ export SPARE_LARGE_PATTERNS = u_reg_block.irq*
 override export PRE_CTS_TCL = $(FLOW_DIR)/readout_top/clock_trunk.tcl
 override export POST_CTS_TCL = $(FLOW_DIR)/readout_top/clock_balance.tcl
 
+# Global routing: the top's own hook lifts the early clock leaves and
+# repairs with its own margins. The partitions' hook is assigned after
+# this file, hence the override.
+# The stock repair on the global routes is skipped, since it would repair
+# hold before the leaves are lifted: on the first top it added 5,761 hold
+# buffers there, and stopped at its buffer limit.
+override export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/readout_top/route_global.tcl
+override export SKIP_INCREMENTAL_REPAIR = 1
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/readout_top/final_rc.tcl
 

@@ -20,9 +20,14 @@ lassign [master_size [lindex $slices 0]] slice_width slice_height
 set row_width [expr {4 * $slice_width + 3 * $channel}]
 set row_x0 [expr {($die_x0 + $die_x1 - $row_width) / 2.0}]
 set slice_y [snap [expr {$core_y0 + 44 * [row_height]}] $track]
+# The slices' pitch is snapped down to the track pitch, so that every
+# channel stays within CHANNEL_WIDTH. Snapping each position apart let one
+# channel come out 24 nm wide of it.
+set slice_pitch [expr {floor(($slice_width + $channel) / $track + 1e-9) * $track}]
+set row_x0 [snap $row_x0 $track]
 set slice_x {}
 foreach slice $slices {
-  set x [snap [expr {$row_x0 + [llength $slice_x] * ($slice_width + $channel)}] $track]
+  set x [snap [expr {$row_x0 + [llength $slice_x] * $slice_pitch}] $track]
   place_fixed $slice $x $slice_y R0
   lappend slice_x $x
 }

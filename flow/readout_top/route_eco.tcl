@@ -1,7 +1,123 @@
-# Second detailed route of the top
+# Second detailed route of the top, then the ECO
 # The first call stopped with 70 markers in the corner where the channel
 # meets the formatter's west edge, among the register and pass-control
 # cells packed there. A second call with another seed starts from those
 # wires, moves them where they must give way and ended with none.
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed 7 -droute_end_iter 40 -output_drc $::env(REPORTS_DIR)/5_route_drc_second.rpt -verbose 1
+
+# Hold and slew ECO on the routed wires
+#
+# Hold at the input ports moved by up to 18 ps from the global routes to
+# the extracted wires (the first run with lifted clock leaves: 18 ps of
+# margin at global route, -0.4 ps at scan_in[10] on the extracted wires,
+# and sign-off has read hold about 5 ps lower than the flow). Nets across
+# the channel between the slices and the formatter were routed at two to
+# five times their length (the router takes them round the crowded
+# channel), so that the buffers that setup repair had put on them drove
+# up to 224 um: 14 pins over the 320 ps slew limit. Both are repaired here
+# on the extracted wires, in rounds: each repairs, legalises the new and
+# resized cells with the others locked, routes again only the nets of
+# new, resized or moved cells, and extracts again. Hold is repaired in the
+# first round; slew rounds go on while they lower the count of pins over
+# their limits, three at most.
+set ::eco_hold_margin 12
+# Sign-off read slew 3 to 6% above the final report
+set ::eco_slew_margin 10
+
+# Worst slack in ps of one kind at one corner
+proc eco_worst {delay scene} {
+  set worst [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+  return [expr {[llength $worst] ? [[lindex $worst 0] slack] * 1e12 : 0.0}]
+}
+
+# Parasitics as the final report reads them: the extraction written to
+# SPEF and read back. The extraction for timing alone read the slew on
+# the long wires far lower (8 pins over the limit where the final report
+# then read 14, up to 439 ps).
+define_process_corner -ext_model_index 0 X
+proc eco_parasitics {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) 5_2_route_eco.spef]
+  write_spef $spef
+  read_spef $spef
+}
+
+proc eco_status {label} {
+  utl::info FLW 940 [format "ECO %s: worst hold %.1f ps at fast, worst setup %.1f ps at slow, %d slew and %d capacitance violations" \
+    $label [eco_worst min fast] [eco_worst max slow] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc eco_round {round} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $::eco_slew_margin
+  if {$round == 1} {
+    repair_timing -hold -hold_margin $::eco_hold_margin
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 941 "ECO round $round: [dict size $before] cells before, $changed new, resized or moved,\
+    [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 40 -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_$round.rpt -verbose 1
+  eco_parasitics
+  eco_status "after round $round"
+}
+
+# A slew round that leaves no fewer pins over their limits ends the ECO:
+# with three rounds in all, the count went from 11 to 12, 14 and 13, since
+# the buffers that repair adds are routed round the same crowded part of
+# the channel.
+set_propagated_clock [all_clocks]
+eco_parasitics
+eco_status before
+set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+foreach round {1 2 3} {
+  eco_round $round
+  set now [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$now == 0 || $now >= $over} {
+    break
+  }
+  set over $now
+}
