@@ -18,9 +18,10 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 # up to 224 um: 14 pins over the 320 ps slew limit. Both are repaired here
 # on the extracted wires, in rounds: each repairs, legalises the new and
 # resized cells with the others locked, routes again only the nets of
-# new, resized or moved cells, and extracts again. Hold is repaired in the
-# first round; slew rounds go on while they lower the count of pins over
-# their limits, three at most.
+# new, resized or moved cells, and extracts again. The first round
+# repairs slew and hold; the later ones give stronger drivers to the nets
+# still over the slew limit, while that lowers the count of pins over
+# their limits, three rounds at most.
 set ::eco_hold_margin 12
 # Sign-off read slew 3 to 6% above the final report
 set ::eco_slew_margin 10
@@ -48,6 +49,70 @@ proc eco_status {label} {
     $label [eco_worst min fast] [eco_worst max slow] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# Drivers of nets with a pin over 90% of the slew limit (the libraries'
+# default maximum transition, 320 ps) are swapped for a stronger cell of
+# the same function and flavour: a buffer (or an HB delay cell put in as
+# one) for BUFx8, a logic cell for the strongest of its own drives x8,
+# x6, x5, x4, x3 and x2 that the library has. Setup and slew repair had
+# left weak buffers there, down to HB1xp67, on routes of up to 224 um, and
+# the buffers that slew repair adds on such a net are routed round the
+# same crowd, while a stronger driver keeps the net as it is.
+proc eco_stronger_master {name} {
+  set db [ord::get_db]
+  if {[regexp {^(BUFx[0-9]+f?|HB[0-9]xp67)_ASAP7_75t_(R|L|SL)$} $name -> kind flavour]} {
+    if {$kind in {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}} {
+      return NULL
+    }
+    return [$db findMaster BUFx8_ASAP7_75t_$flavour]
+  }
+  if {![regexp {^([A-Z][A-Za-z0-9]*)x([0-9]+)_ASAP7_75t_(R|L|SL)$} $name -> family drive flavour] ||
+      [regexp {^(ICG|SDF|DFF|DHL|DLL|TIE)} $family]} {
+    return NULL
+  }
+  foreach stronger {8 6 5 4 3 2} {
+    if {$stronger <= $drive} {
+      return NULL
+    }
+    set master [$db findMaster ${family}x${stronger}_ASAP7_75t_$flavour]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  return NULL
+}
+
+proc eco_strong_drivers {} {
+  set block [ord::get_db_block]
+  set limit [expr {0.9 * [sta::time_sta_ui 320e-12]}]
+  set swapped 0
+  foreach net [get_nets *] {
+    set driver {}
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst < $limit || $driver eq {}} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [eco_stronger_master [[$inst getMaster] getName]]
+    if {$master eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  utl::info FLW 943 [format "ECO: %d drivers of nets over %.0f ps of slew swapped for stronger cells" $swapped $limit]
+}
+
+# Round 1 repairs slew and hold and swaps weak drivers; later rounds only
+# swap the drivers of nets still over the limit after routing
 proc eco_round {round} {
   set block [ord::get_db_block]
   set before {}
@@ -55,10 +120,11 @@ proc eco_round {round} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
-  repair_design -slew_margin $::eco_slew_margin
   if {$round == 1} {
+    repair_design -slew_margin $::eco_slew_margin
     repair_timing -hold -hold_margin $::eco_hold_margin
   }
+  eco_strong_drivers
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -105,18 +171,27 @@ proc eco_round {round} {
   eco_status "after round $round"
 }
 
-# A slew round that leaves no fewer pins over their limits ends the ECO:
-# with three rounds in all, the count went from 11 to 12, 14 and 13, since
-# the buffers that repair adds are routed round the same crowded part of
-# the channel.
+# A driver round that leaves no fewer pins over their limits ends the
+# ECO. With
+# slew repair in every round and no driver swaps, the count went from 11
+# to 12, 14 and 13 in three rounds, since the buffers that repair adds are
+# routed round the same crowded part of the channel.
+proc eco_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 set_propagated_clock [all_clocks]
 eco_parasitics
 eco_status before
-set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-foreach round {1 2 3} {
+eco_round 1
+set over [eco_misses]
+foreach round {2 3} {
+  if {$over == 0} {
+    break
+  }
   eco_round $round
-  set now [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  if {$now == 0 || $now >= $over} {
+  set now [eco_misses]
+  if {$now >= $over} {
     break
   }
   set over $now
