@@ -899,9 +899,11 @@ Partitions and SRAMs
 ~~~~~~~~~~~~~~~~~~~~
 
 The four slices stand in a row along the south edge, 0 to 3 west to east,
-each under its controller's pins, with channels of 12 um between them.
-Across the die that is 4 x 85.3 + 3 x 12 = 377 um, leaving about 4 um at
-each side. The channels between the slices carry wires only, with no rows.
+each under its controller's pins, with channels of at most 12 um between
+them: the slices' pitch is 12 um over their width, taken down to the M5
+track pitch, so that their pins stay on the top's tracks (11.976 um in the
+present layout). Across the die that is about 4 x 85.3 + 3 x 12 = 377 um,
+leaving about 4 um at each side. The channels between the slices carry wires only, with no rows.
 The formatter spans the north row above slices 1 and 2, centred on the die.
 The die is 386 x 267 um (1.45:1): 176 um of slice, a channel of 12 um for
 the spine, 51 um of formatter, a band of 12 um along the south edge for
@@ -948,7 +950,9 @@ partitions on M7 only. M8 and M9 carry power alone. Partition grids are M1
 and M2 rails with M5 and M6 straps, the M5 straps crossing the SRAMs to
 reach their M4 pins, and the M6 straps are the partitions' power pins. The
 top has M7, M8 and M9 straps over the whole die, fed from bumps at a 40 um
-pitch for each rail.
+pitch for each rail. Each rail has an M7 strap every 10.8 um, an M8 strap
+every 10 um and an M9 strap every 20 um; with M8 and M9 straps 40 um apart,
+the static drop in the middle of the formatter was 4.7%.
 
 The 3% static drop allowed on each rail is shared out because the levels'
 drops add: 2% for the top and 1% for each partition. The SRAMs are counted
@@ -977,7 +981,12 @@ partition's own tree (the clock tree path in its timing view) as the
 insertion delay behind the trunk's first buffer. After the tree, each
 partition pin gets buffers until its pin arrival plus its own tree meets
 the mean arrival at the top's registers, and ``cfg_clk`` gets buffers at
-its port until its registers' mean meets it too.
+its port until its registers' mean meets it too. These arrivals are read on
+placement estimates, which put the top's registers later than their routed
+wires do. On the global routes, therefore, every leaf of the top's
+registers (on either clock) that arrives more than 15 ps before the mean
+of the partitions' flops gets buffers ahead of its driver until it is
+within 15 ps.
 
 Scan and spares
 ~~~~~~~~~~~~~~~
