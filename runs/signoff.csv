@@ -32,14 +32,15 @@ formatter,wire_length_um,192068
 readout_top,bench_large_segment_utilization_pct,52.38
 readout_top,bench_single_channel_utilization_pct,49.22
 readout_top,bench_stream_utilization_pct,99.87
-readout_top,cell_area_um2,3691.95
+readout_top,cell_area_um2,3875.54
 readout_top,core_area_um2,101876
 readout_top,die_area_um2,102996
 readout_top,excepted_endpoints,0
 readout_top,exceptions,4
-readout_top,hold_slack_ns,-0.001057
+readout_top,hold_slack_ns,0.016686
 readout_top,period_ns,1.06667
-readout_top,setup_slack_ns,0.131849
+readout_top,power_mw,128.289
+readout_top,setup_slack_ns,0.073599
 readout_top,synth_cells,14050
 readout_top,timed_endpoints,27078
-readout_top,wire_length_um,304573
+readout_top,wire_length_um,297248
