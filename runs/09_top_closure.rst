@@ -140,3 +140,12 @@ drops (0.52% in the formatter) come on top. Both misses are listed in
 ``runs/excerpts/readout_top_signoff.txt``. The flow's own final report
 read no slew miss on try 7 and one (348.7 ps) on try 9, so the flow sees
 this pin as sign-off does.
+
+A trial after the run, on try 9's routed database and outside the flow,
+put a BUFx8 beside slice 0's ``line_data[249]`` pin, 0.6 um above the
+slice's edge, and routed the two nets again: the flow's view then had no
+pin over the slew or capacitance limit, hold +17.9 ps and setup +78.7 ps,
+and the router no marker. The same step inside the ECO's rounds, with the
+buffer placed at the pin's centre and left to legalisation, ended the
+second round's detailed route with 5 markers, and the extraction stopped
+on 10 nets that touch others (``RCX-0577``). It is not in the flow.
