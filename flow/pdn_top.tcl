@@ -16,7 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $::env(TOP_STRAP_WIDTH) -spacing $::env(TOP_STRAP_WIDTH) \
+  -pitch $::env(TOP_STRAP_PITCH) -offset $::env(TOP_STRAP_OFFSET)
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -47,6 +47,12 @@ export ADDITIONAL_GDS += $(PROJECT_ROOT)/build/bank_slice/final/final.gds $(PROJ
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/readout_top/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
+
+# M7 straps of the top grid, a VDD and a VSS strap each pitch, which the
+# floorplan centres the formatter on
+export TOP_STRAP_WIDTH = 0.544
+export TOP_STRAP_PITCH = 10.8
+export TOP_STRAP_OFFSET = 2.0
 export MAX_ROUTING_LAYER = M7
 
 # The channel between the rows is the only way east and west across the

@@ -32,10 +32,18 @@ foreach slice $slices {
   lappend slice_x $x
 }
 
-# Formatter above slices 1 and 2, one channel above the row
+# Formatter above slices 1 and 2, one channel above the row, centred on
+# the pair of M7 straps nearest the middle. Static drop analysis feeds a
+# partition's current into the middle of each of its M6 supply pins, so
+# the formatter's share ran along 7 um of its 0.29 um pins to the next M7
+# strap and read 2.29% (run 09, limit 2%), where the slices, whose middles
+# lie 0.7 um from a pair, read 0.35%.
 set formatter [lindex [macros_of formatter] 0]
 lassign [master_size $formatter] formatter_width formatter_height
 set middle [expr {([lindex $slice_x 1] + [lindex $slice_x 2] + $slice_width) / 2.0}]
+set strap_pitch $::env(TOP_STRAP_PITCH)
+set pair_x [expr {$core_x0 + $::env(TOP_STRAP_OFFSET) + $::env(TOP_STRAP_WIDTH)}]
+set middle [expr {$pair_x + round(($middle - $pair_x) / $strap_pitch) * $strap_pitch}]
 set formatter_x [snap [expr {$middle - $formatter_width / 2.0}] $track]
 set formatter_y [snap [expr {$slice_y + $slice_height + $channel}] $track]
 place_fixed $formatter $formatter_x $formatter_y R0

@@ -111,20 +111,86 @@ proc eco_strong_drivers {} {
   utl::info FLW 943 [format "ECO: %d drivers of nets over %.0f ps of slew swapped for stronger cells" $swapped $limit]
 }
 
+# A partition's output pin can be given no stronger driver, so a net that
+# it drives over 90% of the slew limit gets a BUFx8 just outside the
+# partition's edge, beside the pin. Put at the pin itself, inside the
+# outline, the buffer was legalised some way off, and the router left
+# shorts at its pins (run 09).
+proc eco_pin_buffers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+  set gap [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+  set limit [expr {0.9 * [sta::time_sta_ui 320e-12]}]
+  set count 0
+  foreach net [get_nets *] {
+    set driver {}
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst < $limit || $driver eq {} || ![get_property [get_cells -of_objects $driver] is_macro]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set iterm [$inst findITerm [lindex [split [get_full_name $driver] /] end]]
+    set long [$iterm getNet]
+    set name eco_pin_buffer_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set short [odb::dbNet_create $block ${name}_in]
+    $iterm disconnect
+    $iterm connect $short
+    [$buffer findITerm A] connect $short
+    [$buffer findITerm Y] connect $long
+
+    # Beside the pin, across the nearest edge
+    set pin [$iterm getBBox]
+    set edge [$inst getBBox]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set away [dict create \
+      north [expr {[$edge yMax] - [$pin yMax]}] south [expr {[$pin yMin] - [$edge yMin]}] \
+      east [expr {[$edge xMax] - [$pin xMax]}] west [expr {[$pin xMin] - [$edge xMin]}]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $away] 0]
+    switch $side {
+      north { set x [$pin xMin]; set y [expr {[$edge yMax] + $gap}] }
+      south { set x [$pin xMin]; set y [expr {[$edge yMin] - $gap - $height}] }
+      east { set x [expr {[$edge xMax] + $gap}]; set y [$pin yMin] }
+      west { set x [expr {[$edge xMin] - $gap - $width}]; set y [$pin yMin] }
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 944 [format "ECO: %s beside %s (%s edge), net %s at %.0f ps" \
+      $name [get_full_name $driver] $side [$long getName] $worst]
+    incr count
+  }
+  return $count
+}
+
 # Round 1 repairs slew and hold and swaps weak drivers; later rounds only
-# swap the drivers of nets still over the limit after routing
-proc eco_round {round} {
+# swap the drivers of nets still over the limit after routing, and the
+# last one buffers partition pins
+proc eco_round {round {kind swap}} {
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
-  if {$round == 1} {
-    repair_design -slew_margin $::eco_slew_margin
-    repair_timing -hold -hold_margin $::eco_hold_margin
+  if {$kind eq "pins"} {
+    if {[eco_pin_buffers] == 0} {
+      global_route -end_incremental
+      return
+    }
+  } else {
+    if {$round == 1} {
+      repair_design -slew_margin $::eco_slew_margin
+      repair_timing -hold -hold_margin $::eco_hold_margin
+    }
+    eco_strong_drivers
   }
-  eco_strong_drivers
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -195,4 +261,9 @@ foreach round {2 3} {
     break
   }
   set over $now
+}
+
+# Partition pins over the limit
+if {[eco_misses] > 0} {
+  eco_round 4 pins
 }
