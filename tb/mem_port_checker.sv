@@ -75,6 +75,20 @@ module mem_port_checker
     return segment_lines.exists(line);
   endfunction
 
+  // Lines that data reads of the running pass have asked for
+  bit lines_read [logic [31:0]];
+
+  function automatic bit line_read(logic [31:0] line);
+    return lines_read.exists(line);
+  endfunction
+
+  // For the rehearsal of the checks on these lines
+  function automatic void rehearse_lines(logic [31:0] first_line, int lines);
+    lines_read.delete();
+    for (int k = 0; k < lines; k++)
+      lines_read[first_line + 32'(32 * k)] = 1;
+  endfunction
+
   function automatic void check_address(logic [31:0] address, logic [4:0] id, logic [7:0] length);
     int beats;
     logic [32:0] stop;
@@ -114,10 +128,12 @@ module mem_port_checker
         fail($sformatf("%s read ID %0d reused while its earlier read is outstanding", port_name(), id));
       if (beats % 2 != 0)
         fail($sformatf("%s data read at %h has an odd beat count %0d", port_name(), address, beats));
-      for (int line = 0; line < beats / 2; line++)
+      for (int line = 0; line < beats / 2; line++) begin
         if (!covered_by_segment(address + 32'(32 * line)))
           fail($sformatf("%s data read at %h of %0d beats reaches line %h outside every segment",
                          port_name(), address, beats, address + 32'(32 * line)));
+        lines_read[address + 32'(32 * line)] = 1;
+      end
       check_order(address, id);
     end
   endfunction
@@ -315,6 +331,7 @@ module mem_port_checker
     drain_armed = 0;
     clear_order();
     load_segment_lines();
+    lines_read.delete();
   endfunction
 
   // Rehearsal: the test feeds read issues of its own to a checker that

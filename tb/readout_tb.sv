@@ -343,6 +343,17 @@ module readout_tb;
              channel[3].u_checker.picks_checked);
   endfunction
 
+  // Channel 4 stands for the rehearsal checker
+  function automatic bit line_read(int c, logic [31:0] line);
+    case (c)
+      0: return channel[0].u_checker.line_read(line);
+      1: return channel[1].u_checker.line_read(line);
+      2: return channel[2].u_checker.line_read(line);
+      3: return channel[3].u_checker.line_read(line);
+      default: return u_rehearsal.line_read(line);
+    endcase
+  endfunction
+
   function automatic int drains_checked(int c);
     case (c)
       0: return channel[0].u_checker.drains_checked;
@@ -667,8 +678,54 @@ module readout_tb;
     u_scoreboard.measure(beats / 10, beats - beats / 10);
     run_pass(0, 60000);
     $display("FIGURE stream_utilization_pct %.2f", u_scoreboard.measured);
-    for (int p = 1; p < pass_count(); p++)
-      run_pass(p);
+    if (utilization_short(99.0))
+      fail($sformatf("stream utilization %.2f%% with segments of 512 B to 8 KB, expected at least 99%%",
+                     u_scoreboard.measured));
+
+    // The 64 B segments of pass 1 cannot keep the stream busy, so the
+    // floor is rehearsed on them and must fire
+    beats = pass_beats(1);
+    u_scoreboard.measure(beats / 10, beats - beats / 10);
+    run_pass(1);
+    if (!utilization_short(98.0))
+      fail($sformatf("pass 1: the utilization floor of 98%% passed %.2f%%", u_scoreboard.measured));
+    $display("utilization floor rehearsed on pass 1: %.2f%%", u_scoreboard.measured);
+    block_pass(2);
+  endtask
+
+  function automatic bit utilization_short(real floor);
+    return u_scoreboard.measured < floor;
+  endfunction
+
+  // Pass 2 sends a block of segments from each channel in turn. From channel
+  // 1's block on, every line is in its return buffer before the stream
+  // needs it, and a slice takes credits in consecutive cycles, so the stream
+  // sends a beat in nearly every cycle from there to the end. We saw single
+  // cycles without a beat inside the long segments (99.2% in all), and
+  // allow 2%.
+  task automatic block_pass(int pass);
+    logic [127:0] head;
+    logic [127:0] place;
+    int lanes;
+    int first_beat;
+    int last_beat;
+    lanes = 0;
+    first_beat = -1;
+    for (int s = 0; s < pass_segments(pass); s++) begin
+      head = record_word(pass, s, 0);
+      place = record_word(pass, s, 1);
+      if (first_beat < 0 && int'(place[65:64]) == 1)
+        first_beat = (lanes + 3) / 4;
+      lanes += 1 + int'(head[HEADER_FULL_TS]) + int'(place[63:32]) / 8;
+    end
+    last_beat = pass_beats(pass) - 2;
+    u_scoreboard.measure(first_beat, last_beat);
+    run_pass(pass);
+    $display("pass %0d: %.2f%% of cycles carried a beat from beat %0d to beat %0d",
+             pass, u_scoreboard.measured, first_beat, last_beat);
+    if (utilization_short(98.0))
+      fail($sformatf("pass %0d: stream utilization %.2f%% with every line written ahead, expected at least 98%%",
+                     pass, u_scoreboard.measured));
   endtask
 
   task automatic test_large();
@@ -813,6 +870,7 @@ module readout_tb;
   localparam int FILL_PASS = 4;
   localparam int MIX_PASS = 16;
   localparam int SPREAD_PASS = 18;
+  localparam int ANNOUNCE_PASS = 23;
 
   task automatic test_backpressure();
     rehearse_pick_checks();
@@ -833,8 +891,109 @@ module readout_tb;
       set_stream(0, 1, 0, 1);
       run_pass(p);
     end
-    for (int p = SPREAD_PASS; p < pass_count(); p++)
+    for (int p = SPREAD_PASS; p < ANNOUNCE_PASS; p++)
       queue_fill_pass(p, OPEN_SLOW);
+    announce_full_pass(ANNOUNCE_PASS);
+  endtask
+
+  // Channel 0's address port stays closed, so the merge takes no segment
+  // and every other slice stops releasing once its announcement register
+  // and the eight queue entries behind it are full. The planner must not
+  // keep a read open for a segment that cannot come, so once the ports are
+  // quiet each of those slices has read every line of its first nine
+  // segments, and none of the tenth.
+  localparam int ANNOUNCED_UNTAKEN = 9;
+
+  // What the lines read by checker `view` show against that rule for
+  // `channel` of the pass, or an empty string
+  function automatic string announced_lines_fault(int pass, int channel, int view);
+    logic [127:0] place;
+    logic [31:0] line;
+    int seen;
+    seen = 0;
+    for (int s = 0; s < pass_segments(pass) && seen <= ANNOUNCED_UNTAKEN; s++) begin
+      place = record_word(pass, s, 1);
+      if (int'(place[65:64]) != channel)
+        continue;
+      for (int k = 0; k < int'((place[63:32] + 32'd31) >> 5); k++) begin
+        line = place[31:0] + 32'(32 * k);
+        if (seen < ANNOUNCED_UNTAKEN && !line_read(view, line))
+          return $sformatf("line %h of segment %0d of channel %0d, which the full announcement queue holds, was never read",
+                           line, seen, channel);
+        if (seen == ANNOUNCED_UNTAKEN && line_read(view, line))
+          return $sformatf("line %h of segment %0d of channel %0d was read while the announcement queue was full",
+                           line, seen, channel);
+      end
+      seen++;
+    end
+    return "";
+  endfunction
+
+  // The rule must fire when one line of the ninth segment is missing, and
+  // when the first line of the tenth is read
+  task automatic rehearse_announced_lines(int pass);
+    logic [127:0] place;
+    logic [31:0] first;
+    int lines;
+    int seen;
+    string found [2];
+    lines = 0;
+    seen = 0;
+    for (int s = 0; s < pass_segments(pass) && seen < ANNOUNCED_UNTAKEN; s++) begin
+      place = record_word(pass, s, 1);
+      if (int'(place[65:64]) != 1)
+        continue;
+      if (seen == 0)
+        first = place[31:0];
+      lines = int'((place[31:0] + 32'(place[63:32]) + 32'd31 - first) >> 5);
+      seen++;
+    end
+    u_rehearsal.rehearse_lines(first, lines - 1);
+    found[0] = announced_lines_fault(pass, 1, 4);
+    u_rehearsal.rehearse_lines(first, lines + 1);
+    found[1] = announced_lines_fault(pass, 1, 4);
+    u_rehearsal.rehearse_lines(first, lines);
+    if (found[0] == "" || found[1] == "" || announced_lines_fault(pass, 1, 4) != "")
+      fail($sformatf("pass %0d: the announcement queue rule missed a rehearsed fault or flagged the exact lines", pass));
+    $display("announcement queue rule rehearsed: %s; %s", found[0], found[1]);
+  endtask
+
+  task automatic announce_full_pass(int pass);
+    int reads [4];
+    int quiet;
+    string fault;
+    longint unsigned deadline;
+    rehearse_announced_lines(pass);
+    set_memory(100, 0, 1, 40, 8, 24, 0);
+    set_stream(0, 1, 0, 1);
+    ar_hold[0] = 1;
+    configure(pass);
+    start(pass);
+
+    deadline = cycle + 20000;
+    quiet = 0;
+    while (quiet < 300) begin
+      for (int c = 1; c < 4; c++)
+        reads[c] = memory_reads(c);
+      @(posedge core_clk);
+      quiet++;
+      for (int c = 1; c < 4; c++)
+        if (memory_reads(c) != reads[c] || data_reads_outstanding(c) != 0)
+          quiet = 0;
+      if (cycle > deadline)
+        fail($sformatf("pass %0d: reads went on for 20000 cycles with channel 0 blocked", pass));
+    end
+    if (u_scoreboard.beats != 0)
+      fail($sformatf("pass %0d: stream beats while channel 0 had no announcement", pass));
+    for (int c = 1; c < 4; c++) begin
+      fault = announced_lines_fault(pass, c, c);
+      if (fault != "")
+        fail($sformatf("pass %0d: %s", pass, fault));
+    end
+
+    ar_hold[0] = 0;
+    wait_end(40000);
+    check_results(pass);
   endtask
 
   // Each slice fills its scheduler's queue behind a descriptor read that
@@ -986,16 +1145,26 @@ module readout_tb;
     wait_end(40000);
     check_results(1);
 
+    // A slow controller alone does not always leave the stream idle before
+    // the pass ends, so once two segments are out the address ports are
+    // closed until the stream has stood idle for 30 cycles. Every segment
+    // of this pass is a single read, so the stream stops between segments.
     set_memory(2, 0, 1, 40, 0, 0, 0);
     start(2, 1);
+    while (u_scoreboard.segment < 2 && !u_scoreboard.ended)
+      @(posedge core_clk);
+    for (int c = 0; c < 4; c++)
+      ar_hold[c] = 1;
     idle = 0;
-    while (!(u_scoreboard.segment >= 2 && idle >= 30) && !u_scoreboard.ended) begin
+    while (idle < 30 && !u_scoreboard.ended) begin
       @(posedge core_clk);
       idle = dma_tvalid ? 0 : idle + 1;
     end
     if (u_scoreboard.ended)
       fail("pass 2 ended before the abort between segments");
     abort_pass();
+    for (int c = 0; c < 4; c++)
+      ar_hold[c] = 0;
     wait_end(40000);
     check_results(2, 1);
 

@@ -261,6 +261,24 @@ def workload(rng):
     assert case.passes[number]["result"].pass_bytes > 1 << 20
     number = case.add_pass(round_robin(rng, layout, 64, lambda rng: 64))
     assert_quiet(case, number)
+
+    # Blocks of one channel each, in channel order. Channel 0's block streams
+    # at its channel's rate, which leaves the other slices time to read
+    # their blocks of at most 8 KB whole, so from channel 1 on every line is
+    # written before its credit and segments of one slice follow each other.
+    indexes = {}
+    ts = 1000
+    for channel in range(model.CHANNELS):
+        entries = []
+        for _ in range(16 if channel == 0 else 8):
+            length = rng.randrange(512, 1025, 8)
+            ts += rng.randrange(1, 1000)
+            entries.append(descriptor(ts, layout.place(channel, length), length, channel))
+        indexes[channel] = entries
+    number = case.add_pass(indexes)
+    assert_quiet(case, number)
+    assert [s["channel"] for s in case.passes[number]["result"].segments] == sorted(
+        s["channel"] for s in case.passes[number]["result"].segments)
     return case
 
 
@@ -518,6 +536,10 @@ FILL_SEGMENTS = [
 ]
 FILL_FIRST = 9
 
+# Released segments that a slice holds for the formatter: the announcement
+# register and the eight entries of the queue behind it
+ANNOUNCED_UNTAKEN = 9
+
 
 def queue_fill(rng, number, count=50, row=None, spread=False, tail=()):
     """A 2 KB segment in each channel, first in the stream, then small
@@ -611,6 +633,20 @@ def backpressure(rng):
     bank, offset = FILL_SEGMENTS[0][-1]
     index = case.add_pass(queue_fill(rng, 0, 60, 0x2C00, tail=[(bank + 1, offset)] * 2))
     assert_quiet(case, index)
+
+    # The testbench keeps channel 0's address port closed, so no segment is
+    # taken and the other slices stop releasing with their announcement
+    # queues full. Their segments lie back to back in one page, and the
+    # ninth of each ends inside a read of up to sixteen lines, so a read is
+    # still open when the releases stop.
+    indexes = {0: single_channel(rng, layout, 0, 4, uniform(64, 256))}
+    for channel in range(1, model.CHANNELS):
+        layout.skip_to_page(channel)
+        indexes[channel] = single_channel(rng, layout, channel, 16, uniform(64, 128))
+        lengths = [model.decode_descriptor(word.to_bytes(16, "little"))[2] for word in indexes[channel]]
+        assert sum(-(-length // 32) for length in lengths[:ANNOUNCED_UNTAKEN]) % 16 != 0
+    index = case.add_pass(indexes)
+    assert_quiet(case, index)
     return case
 
 
@@ -619,7 +655,17 @@ def abort(rng):
     layout = Layout()
     case.add_pass(round_robin(rng, layout, 12, uniform(8192, 16384)))
     case.add_pass(round_robin(rng, layout, 24, uniform(256, 2048), shuffle=True))
-    case.add_pass(round_robin(rng, layout, 32, uniform(64, 480), gap=lambda rng: 2048))
+
+    # Each segment of pass 2 starts a page of its own, so it is one read and
+    # the stream can only wait for data between segments
+    indexes = {c: [] for c in range(model.CHANNELS)}
+    for k in range(32):
+        channel = k % model.CHANNELS
+        layout.skip_to_page(channel)
+        length = rng.randrange(64, 481, 8)
+        indexes[channel].append(descriptor(1000 + 1000 * k + rng.randrange(500),
+                                           layout.place(channel, length, 2048), length, channel))
+    case.add_pass(indexes)
     case.add_pass(round_robin(rng, layout, 16, uniform(64, 4096), gap=adjacent_or_apart))
     case.add_pass(round_robin(rng, layout, 12, uniform(64, 512)))
 
@@ -686,6 +732,20 @@ def timestamps(rng):
     number = case.add_pass(indexes)
     lanes = case.passes[number]["result"].lanes
     assert sum(1 for lane in lanes if lane & FULL_TS and lane & 0x1FFFF == 64) == 5
+
+    # Heads that differ only in their high halves, one pair of channels at a
+    # time. The lower channel holds bit 60 and the higher one bit 59, so the
+    # higher channel goes first. Bits 61 to 63 number the pairs, so every
+    # other channel waits with a later head.
+    indexes = {c: [] for c in range(model.CHANNELS)}
+    pairs = [(i, j) for i in range(model.CHANNELS) for j in range(i + 1, model.CHANNELS)]
+    for number, (low, high) in enumerate(pairs):
+        base = (number + 1) << 61
+        for channel, ts in ((low, base | 1 << 60), (high, base | 1 << 59)):
+            indexes[channel].append(descriptor(ts, layout.place(channel, 64), 64, channel))
+    number = case.add_pass(indexes)
+    order = [s["channel"] for s in case.passes[number]["result"].segments]
+    assert order == [high if k % 2 == 0 else low for low, high in pairs for k in range(2)], order
 
     # Empty pass
     case.add_pass({})
