@@ -19,9 +19,10 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 # on the extracted wires, in rounds: each repairs, legalises the new and
 # resized cells with the others locked, routes again only the nets of
 # new, resized or moved cells, and extracts again. The first round
-# repairs slew and hold; the later ones give stronger drivers to the nets
-# still over the slew limit, while that lowers the count of pins over
-# their limits, three rounds at most.
+# repairs slew and hold, the second takes out hold buffers that paths near
+# the setup limit no longer need, the next two give stronger drivers to
+# the nets still over the slew limit while that lowers the count of pins
+# over their limits, and the last buffers partition pins still over it.
 set ::eco_hold_margin 12
 # Sign-off read slew 3 to 6% above the final report
 set ::eco_slew_margin 10
@@ -169,6 +170,64 @@ proc eco_pin_buffers {} {
   return $count
 }
 
+# Hold buffers that the routed wires no longer need, on paths near the
+# setup limit. Hold is repaired on the global routes with 18 ps of margin,
+# and the routed wires often give more: a port path into a memory stage
+# kept 41 ps of hold slack behind two hold buffers while its setup slack
+# was 29 ps, and flat timing, whose port reference is the mean of every
+# level's registers, read that setup 32 ps lower (run 10). A hold buffer
+# on a path under the setup target is taken out while the hold slack
+# through it, less its own delay, stays above the hold margin. Only the
+# hold repair's own buffers (hold*) are taken out.
+set ::eco_setup_target 50
+set ::eco_extra_nets {}
+
+proc eco_trim_hold {} {
+  set block [ord::get_db_block]
+  set removed 0
+  for {set pass 0} {$pass < 50} {incr pass} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+                        -endpoint_path_count 1 -slack_max $::eco_setup_target] {
+      foreach pin [[$path_end path] pins] {
+        set name [get_full_name $pin]
+        if {![regexp {^(hold[0-9]+)/A$} $name -> buffer]} {
+          continue
+        }
+        set output [get_pins $buffer/Y]
+        set slack [get_property $output slack_min]
+        if {![string is double -strict $slack]} {
+          continue
+        }
+        set delay 0.0
+        foreach edge {rise fall} {
+          set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $pin arrival_min_$edge])}]
+        }
+        if {$slack - $delay >= $::eco_hold_margin} {
+          set found $buffer
+          break
+        }
+      }
+      if {$found ne {}} {
+        break
+      }
+    }
+    if {$found eq {}} {
+      break
+    }
+    foreach iterm [[$block findInst $found] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend ::eco_extra_nets [$net getName]
+      }
+    }
+    remove_buffers $found
+    incr removed
+  }
+  utl::info FLW 945 "ECO: $removed hold buffers taken out of paths under $::eco_setup_target ps of setup slack"
+  return $removed
+}
+
 # Round 1 repairs slew and hold and swaps weak drivers; later rounds only
 # swap the drivers of nets still over the limit after routing, and the
 # last one buffers partition pins
@@ -181,6 +240,11 @@ proc eco_round {round {kind swap}} {
   global_route -start_incremental
   if {$kind eq "pins"} {
     if {[eco_pin_buffers] == 0} {
+      global_route -end_incremental
+      return
+    }
+  } elseif {$kind eq "trim"} {
+    if {[eco_trim_hold] == 0} {
       global_route -end_incremental
       return
     }
@@ -222,6 +286,13 @@ proc eco_round {round {kind swap}} {
       }
     }
   }
+  foreach name $::eco_extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  set ::eco_extra_nets {}
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -250,8 +321,9 @@ set_propagated_clock [all_clocks]
 eco_parasitics
 eco_status before
 eco_round 1
+eco_round 2 trim
 set over [eco_misses]
-foreach round {2 3} {
+foreach round {3 4} {
   if {$over == 0} {
     break
   }
@@ -265,5 +337,5 @@ foreach round {2 3} {
 
 # Partition pins over the limit
 if {[eco_misses] > 0} {
-  eco_round 4 pins
+  eco_round 5 pins
 }
