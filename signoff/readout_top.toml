@@ -1,5 +1,5 @@
 # Readout engine top, with the placed partitions as hardened blocks
-include = "signoff/readout_top.limits.toml"
+include = "signoff/readout_top.bumps.toml"
 design = "design.json"
 
 [files]
