@@ -952,7 +952,11 @@ reach their M4 pins, and the M6 straps are the partitions' power pins. The
 top has M7, M8 and M9 straps over the whole die, fed from bumps at a 40 um
 pitch for each rail. Each rail has an M7 strap every 10.8 um, an M8 strap
 every 10 um and an M9 strap every 20 um; with M8 and M9 straps 40 um apart,
-the static drop in the middle of the formatter was 4.7%.
+the static drop in the middle of the formatter was 4.7%. The formatter is
+centred on a pair of M7 straps, and a column of bumps of each rail runs
+over its middle (the bump map is in the integration notes, Hand-off views), because the
+drop analysis places a partition's whole current in the middle of its
+supply pins.
 
 The 3% static drop allowed on each rail is shared out because the levels'
 drops add: 2% for the top and 1% for each partition. The SRAMs are counted
@@ -1023,8 +1027,11 @@ run              what it covers
 workload         Merged passes of 512 B to 8 KB segments in rounds of one
                  size over the four channels, with ``dma_tready`` high. It
                  prints ``FIGURE stream_utilization_pct`` (accepted beats over
-                 cycles in the steady window, at least 99). A second phase
-                 sends 64 B segments at full rate.
+                 cycles in the steady window) and fails under 99. A second
+                 phase sends 64 B segments at full rate, and a third a block
+                 of segments from each channel in turn, which must keep at
+                 least 98% of its cycles busy once every line is buffered
+                 ahead.
 large            Merged passes of 64 KB segments. The same figure is printed
                  and expected near 53. A later pass mixes segments of 16 KB
                  and more with short ones, so that every entry of each
@@ -1050,10 +1057,14 @@ backpressure     Random ``arready``, gaps in ``rvalid``, reads returned out of
                  queues go slowly while reads return fast, and land segments
                  on the page of the last read of a fill. Three wrong issue
                  orders are fed to a checker of their own and must be
-                 caught.
-abort            Abort in mid-segment, between segments, while idle, and while
-                 a slice off the stream plans a 64 KB segment, each followed
-                 by a pass that must match the model.
+                 caught. The last pass holds channel 0's address port
+                 closed, so that each other slice must read every line of
+                 the nine segments that its announcement register and
+                 queue hold, and none of the tenth.
+abort            Abort in mid-segment, between segments (with the address
+                 ports closed once two segments are out), while idle, and
+                 while a slice off the stream plans a 64 KB segment, each
+                 followed by a pass that must match the model.
 core_reset       ``core_rst_n`` for 16 cycles in mid-traffic and in each cycle
                  of a start crossing, then a register access in the first
                  cycle after.
@@ -1062,8 +1073,9 @@ cfg_reset        ``cfg_rst_n`` for 8 cycles during a pass and in each cycle of
                  after.
 both_resets      Both resets at their minimum lengths from a random start
                  state, then a full pass.
-timestamps       Deltas just under, at and above 2^32, and equal timestamps
-                 within and across channels.
+timestamps       Deltas just under, at and above 2^32, equal timestamps
+                 within and across channels, and heads of every channel pair
+                 that differ only in their upper 32 bits.
 ================ =============================================================
 
 Model checks
