@@ -9,7 +9,7 @@ bank_slice,excepted_endpoints,0
 bank_slice,exceptions,2
 bank_slice,hold_slack_ns,0.009791
 bank_slice,period_ns,1.06667
-bank_slice,power_mw,24.7601
+bank_slice,power_mw,24.7606
 bank_slice,setup_slack_ns,0.068015
 bank_slice,synth_cells,19573
 bank_slice,timed_endpoints,28834
@@ -24,7 +24,7 @@ formatter,excepted_endpoints,0
 formatter,exceptions,2
 formatter,hold_slack_ns,0.008059
 formatter,period_ns,1.06667
-formatter,power_mw,21.1838
+formatter,power_mw,21.0667
 formatter,setup_slack_ns,0.107722
 formatter,synth_cells,10977
 formatter,timed_endpoints,14004
@@ -32,15 +32,15 @@ formatter,wire_length_um,192068
 readout_top,bench_large_segment_utilization_pct,52.38
 readout_top,bench_single_channel_utilization_pct,49.22
 readout_top,bench_stream_utilization_pct,99.87
-readout_top,cell_area_um2,3875.54
+readout_top,cell_area_um2,3834.5
 readout_top,core_area_um2,101876
 readout_top,die_area_um2,102996
 readout_top,excepted_endpoints,0
 readout_top,exceptions,4
-readout_top,hold_slack_ns,0.016686
+readout_top,hold_slack_ns,0.014361
 readout_top,period_ns,1.06667
-readout_top,power_mw,128.289
-readout_top,setup_slack_ns,0.073599
+readout_top,power_mw,127.932
+readout_top,setup_slack_ns,0.039503
 readout_top,synth_cells,14050
 readout_top,timed_endpoints,27078
-readout_top,wire_length_um,297248
+readout_top,wire_length_um,293694
