@@ -1057,10 +1057,16 @@ backpressure     Random ``arready``, gaps in ``rvalid``, reads returned out of
                  queues go slowly while reads return fast, and land segments
                  on the page of the last read of a fill. Three wrong issue
                  orders are fed to a checker of their own and must be
-                 caught. The last pass holds channel 0's address port
+                 caught. Another pass holds channel 0's address port
                  closed, so that each other slice must read every line of
                  the nine segments that its announcement register and
-                 queue hold, and none of the tenth.
+                 queue hold, and none of the tenth. The last passes fill
+                 the queues and then let each port take one read at a
+                 time. In one, two row hits wait in slots 0 and 14 at the
+                 same pick. In the others, the pick of slot 10 or 11 meets
+                 the insertion of a read whose bank's open row that pick
+                 closes, with the tenth issue let through 0 to 5 cycles
+                 after the return before it, one delay a pass.
 abort            Abort in mid-segment, between segments (with the address
                  ports closed once two segments are out), while idle, and
                  while a slice off the stream plans a 64 KB segment, each

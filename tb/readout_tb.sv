@@ -865,12 +865,17 @@ module readout_tb;
   // Passes 2 and 3 put row hits behind row misses, and a slow controller
   // lets the scheduler's queue grow. Passes 4 to 15 fill every queue and
   // drain it, 16 and 17 mix short reads over a few rows behind a slow
-  // address port, and the later passes fill the queues and let them go
-  // slowly while new reads join.
+  // address port, and 18 to 22 fill the queues and let them go slowly
+  // while new reads join. From pass 24 on, filled queues are let go one
+  // read at a time.
   localparam int FILL_PASS = 4;
   localparam int MIX_PASS = 16;
   localparam int SPREAD_PASS = 18;
   localparam int ANNOUNCE_PASS = 23;
+  localparam int AGE_PAIR_PASS = 24;
+  localparam int PICK_INSERT_PASS = 25;
+  localparam int PICK_INSERT_DELAYS = 6;
+  localparam int PICK_INSERT_ISSUE = 10;
 
   task automatic test_backpressure();
     rehearse_pick_checks();
@@ -894,6 +899,10 @@ module readout_tb;
     for (int p = SPREAD_PASS; p < ANNOUNCE_PASS; p++)
       queue_fill_pass(p, OPEN_SLOW);
     announce_full_pass(ANNOUNCE_PASS);
+    paced_pass(AGE_PAIR_PASS);
+    for (int fill = 0; fill < 2; fill++)
+      for (int delay = 0; delay < PICK_INSERT_DELAYS; delay++)
+        paced_pass(PICK_INSERT_PASS + PICK_INSERT_DELAYS * fill + delay, PICK_INSERT_ISSUE, delay);
   endtask
 
   // Channel 0's address port stays closed, so the merge takes no segment
@@ -1011,8 +1020,44 @@ module readout_tb;
   typedef enum {OPEN_DRAIN, OPEN_SLOW} opening_t;
 
   task automatic queue_fill_pass(int pass, opening_t opening = OPEN_DRAIN);
-    int reads [4];
     int drains [4];
+    longint unsigned deadline;
+    fill_queues(pass);
+
+    // Without the drain check the ports open slowly and reads return at
+    // once, so each read issued makes room for a new one in its slot
+    if (opening == OPEN_SLOW) begin
+      set_memory(10, 0, 1, 4, 4, 0, 0);
+      arm_full_queues();
+      for (int c = 0; c < 4; c++)
+        ar_hold[c] = 0;
+      wait_end(40000);
+      check_results(pass);
+      return;
+    end
+
+    // Reads issued now return only after every queue is empty
+    for (int c = 0; c < 4; c++) begin
+      memory_profile[c].latency_min = FILL_DRAIN_LATENCY;
+      drains[c] = drains_checked(c);
+    end
+    arm_drains();
+    for (int c = 0; c < 4; c++)
+      ar_hold[c] = 0;
+    deadline = cycle + FILL_DRAIN_LATENCY;
+    for (int c = 0; c < 4; c++)
+      while (drains_checked(c) == drains[c]) begin
+        @(posedge core_clk);
+        if (cycle > deadline)
+          fail($sformatf("pass %0d: mem%0d issued fewer than sixteen queued reads", pass, c));
+      end
+    set_memory(100, 0, 1, 40, 8, 24, 0);
+    wait_end(40000);
+    check_results(pass);
+  endtask
+
+  task automatic fill_queues(int pass);
+    int reads [4];
     int quiet;
     int beats;
     longint unsigned deadline;
@@ -1071,35 +1116,90 @@ module readout_tb;
     for (int c = 0; c < 4; c++)
       if (mem_arvalid[c] !== 1'b1 || mem_arid[c] !== 5'd16)
         fail($sformatf("pass %0d: mem%0d no longer shows the held descriptor read", pass, c));
+  endtask
 
-    // Without the drain check the ports open slowly and reads return at
-    // once, so each read issued makes room for a new one in its slot
-    if (opening == OPEN_SLOW) begin
-      set_memory(10, 0, 1, 4, 4, 0, 0);
-      arm_full_queues();
-      for (int c = 0; c < 4; c++)
-        ar_hold[c] = 0;
-      wait_end(40000);
-      check_results(pass);
-      return;
-    end
+  // Paced drain. After a fill, every port takes one read at a time, and
+  // the next only when no read is outstanding and the stream has stood
+  // still, so the slices plan all they can between issues. The port stage
+  // holds three reads, so the scheduler picks three in consecutive cycles
+  // at every third issue. The aligned issue is let through a set delay
+  // after the data of the issue before it returned, with no pause between
+  // the two, so that the read whose ID that return frees is inserted
+  // around the cycle of a pick.
+  localparam int PACED_ISSUES = 24;
+  localparam int PACED_LATENCY = 20;
+  localparam int PACED_QUIET = 60;
 
-    // Reads issued now return only after every queue is empty
-    for (int c = 0; c < 4; c++) begin
-      memory_profile[c].latency_min = FILL_DRAIN_LATENCY;
-      drains[c] = drains_checked(c);
+  // The controller model raises arready for the one edge at which it
+  // samples ar_hold low, and arvalid is already high, so exactly one read
+  // passes. ar_hold changes only at falling edges, so that it never races
+  // the model's sample at a rising edge.
+  task automatic let_one_read(int c);
+    int reads;
+    longint unsigned deadline;
+    deadline = cycle + 2000;
+    do begin
+      @(negedge core_clk);
+      if (cycle > deadline)
+        fail($sformatf("pass %0d: mem%0d shows no read to let through", current_pass, c));
+    end while (mem_arvalid[c] !== 1'b1);
+    reads = memory_reads(c);
+    ar_hold[c] = 0;
+    @(negedge core_clk);
+    ar_hold[c] = 1;
+    @(negedge core_clk);
+    if (memory_reads(c) != reads + 1)
+      fail($sformatf("pass %0d: mem%0d took %0d reads where one was let through",
+                     current_pass, c, memory_reads(c) - reads));
+  endtask
+
+  task automatic let_one_read_after_return(int c, int delay);
+    while (data_reads_outstanding(c) != 0)
+      @(negedge core_clk);
+    repeat (delay) @(negedge core_clk);
+    let_one_read(c);
+  endtask
+
+  task automatic wait_reads_settled(int issue);
+    int beats;
+    int quiet;
+    longint unsigned deadline;
+    deadline = cycle + 5000;
+    quiet = 0;
+    while (quiet < PACED_QUIET) begin
+      beats = u_scoreboard.beats;
+      @(negedge core_clk);
+      quiet = (u_scoreboard.beats == beats && outstanding_reads() == 0) ? quiet + 1 : 0;
+      if (cycle > deadline)
+        fail($sformatf("pass %0d: reads did not settle after paced issue %0d", current_pass, issue));
     end
-    arm_drains();
+  endtask
+
+  task automatic paced_pass(int pass, int aligned = 0, int delay = 0);
+    fill_queues(pass);
+    set_memory(100, 0, 1, PACED_LATENCY, 0, 0, 0);
+    arm_full_queues();
+    for (int issue = 1; issue <= PACED_ISSUES; issue++) begin
+      if (issue == aligned)
+        fork
+          let_one_read_after_return(0, delay);
+          let_one_read_after_return(1, delay);
+          let_one_read_after_return(2, delay);
+          let_one_read_after_return(3, delay);
+        join
+      else
+        fork
+          let_one_read(0);
+          let_one_read(1);
+          let_one_read(2);
+          let_one_read(3);
+        join
+      if (issue + 1 != aligned)
+        wait_reads_settled(issue);
+    end
+    set_memory(100, 0, 1, 40, 8, 24, 0);
     for (int c = 0; c < 4; c++)
       ar_hold[c] = 0;
-    deadline = cycle + FILL_DRAIN_LATENCY;
-    for (int c = 0; c < 4; c++)
-      while (drains_checked(c) == drains[c]) begin
-        @(posedge core_clk);
-        if (cycle > deadline)
-          fail($sformatf("pass %0d: mem%0d issued fewer than sixteen queued reads", pass, c));
-      end
-    set_memory(100, 0, 1, 40, 8, 24, 0);
     wait_end(40000);
     check_results(pass);
   endtask

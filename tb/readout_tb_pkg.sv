@@ -93,9 +93,11 @@ package readout_tb_pkg;
   bit error_table [logic [33:0]];
   int error_table_pass = -1;
 
+  // The four-state simulator ends a run with status 0 at $finish, so the
+  // failure is raised as $fatal as well
   function automatic void fail(string message);
     $display("BENCH FAIL at core cycle %0d: %s", cycle, message);
-    $finish;
+    $fatal(1, "BENCH FAIL");
   endfunction
 
   // Segment contents: one hash of channel and address for every 8-byte lane,

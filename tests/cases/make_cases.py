@@ -541,25 +541,28 @@ FILL_FIRST = 9
 ANNOUNCED_UNTAKEN = 9
 
 
-def queue_fill(rng, number, count=50, row=None, spread=False, tail=()):
+def queue_fill(rng, number, count=50, row=None, spread=False, tail=(), fill=None):
     """A 2 KB segment in each channel, first in the stream, then small
     segments that each end one or two lines into the next page, so that
     each gives two reads of one or two lines. Segments may share lines.
+    The fill takes its pages from fill, else from FILL_SEGMENTS[number].
     The segments after the fill take their pages from tail, then, with
     spread, from the pages of the fill, so that new reads meet the waiting
     ones in their banks."""
     if row is None:
         row = 0x2400 + 0x10 * number
+    if fill is None:
+        fill = FILL_SEGMENTS[number]
     indexes = {}
     for channel in range(model.CHANNELS):
         entries = [descriptor(1000 + channel, (row + 8) << 15 | 8 << 11, 2048, channel)]
         for k in range(count - 1):
             if FILL_FIRST <= k < FILL_FIRST + 8:
-                bank, offset = FILL_SEGMENTS[number][k - FILL_FIRST]
+                bank, offset = fill[k - FILL_FIRST]
             elif FILL_FIRST + 8 <= k < FILL_FIRST + 8 + len(tail):
                 bank, offset = tail[k - FILL_FIRST - 8]
             elif spread and k >= FILL_FIRST + 8:
-                bank, offset = rng.choice(FILL_SEGMENTS[number])
+                bank, offset = rng.choice(fill)
             else:
                 bank, offset = 10 + k % 2, 4 + k % 3
             before = rng.randrange(1, 3)
@@ -576,6 +579,45 @@ def queue_fill(rng, number, count=50, row=None, spread=False, tail=()):
 # The row mix passes use them, with 90 descriptors each, so every index also
 # ends in a short burst.
 CARRY_BASES = [0x3FFF_FF00, 0x0FFF_FF00, 0x7FFF_FF00, 0x00FF_FF00]
+
+
+# Fills for the paced drains. Every port takes one read at a time and the
+# next only once the slices have planned all they can. A port stage holds
+# three reads, so the scheduler picks in bursts of three, at every third
+# issue. Reads are numbered from the first of the fill, which takes slot
+# 0, and read n + 16 takes the lowest slot free once read n has returned.
+# The pages were chosen with a small model of the scheduler.
+#
+# In AGE_PAIR_SEGMENTS, reads 30 and 32 are planned between bursts into
+# slots 0 and 14, both with the open row of their bank (the rows of reads
+# 17 and 16), and they are the only row hits at the next burst. Its pick
+# must take read 30 alone.
+AGE_PAIR_SEGMENTS = [
+    (2, 3), (2, 4), (2, 1), (4, 5), (2, 6), (2, 7), (5, 0), (2, 8),
+    (0, 1), (3, 0), (4, 9), (4, 1), (2, 10), (4, 11), (6, 12), (1, 1),
+    (0, 1), (6, 13), (2, 14), (4, 15), (4, 16), (0, 17), (4, 18), (6, 19),
+    (2, 20), (6, 21), (5, 1), (2, 22), (4, 1), (1, 0), (0, 1), (2, 1),
+    (5, 1), (0, 23), (4, 24), (2, 0), (0, 0), (0, 25), (4, 26), (0, 27),
+]
+
+# In PICK_INSERT_SEGMENTS, the burst of the tenth issue picks reads 10
+# and 11 (segment 5) in consecutive cycles, both row misses, in banks 3
+# and 4. Read 23 is planned once read 7 returns, with the row that read 3
+# (first fill) or read 6 (second fill) left open in the bank of read 10
+# or read 11. When its insertion meets that pick, the pick closes the row,
+# so read 23 must wait as a miss. The testbench lets the tenth issue
+# through a set delay after read 7 returns, one delay a pass.
+PICK_INSERT_SEGMENTS = [
+    [(6, 2), (2, 0), (1, 3), (4, 4), (5, 5), (3, 1), (0, 6), (6, 7),
+     (0, 8), (6, 9), (0, 10), (2, 0), (0, 11), (6, 12), (0, 13), (6, 14),
+     (0, 15), (6, 16), (0, 17), (6, 18), (0, 19), (6, 20), (0, 21), (6, 22),
+     (0, 23), (6, 24), (0, 25), (6, 26), (0, 27), (6, 28), (0, 29), (6, 30)],
+    [(6, 2), (2, 0), (1, 3), (4, 4), (5, 5), (3, 1), (0, 6), (6, 7),
+     (0, 8), (6, 9), (0, 10), (3, 4), (0, 11), (6, 12), (0, 13), (6, 14),
+     (0, 15), (6, 16), (0, 17), (6, 18), (0, 19), (6, 20), (0, 21), (6, 22),
+     (0, 23), (6, 24), (0, 25), (6, 26), (0, 27), (6, 28), (0, 29), (6, 30)],
+]
+PICK_INSERT_DELAYS = 6
 
 
 def row_mix(rng, first_row, count=90):
@@ -647,6 +689,16 @@ def backpressure(rng):
         assert sum(-(-length // 32) for length in lengths[:ANNOUNCED_UNTAKEN]) % 16 != 0
     index = case.add_pass(indexes)
     assert_quiet(case, index)
+
+    # Paced drains, from the testbench's pass 24 on
+    index = case.add_pass(queue_fill(rng, 0, row=0x2E00, fill=AGE_PAIR_SEGMENTS[:8],
+                                     tail=AGE_PAIR_SEGMENTS[8:]))
+    assert_quiet(case, index)
+    for segments in PICK_INSERT_SEGMENTS:
+        for _ in range(PICK_INSERT_DELAYS):
+            index = case.add_pass(queue_fill(rng, 0, row=0x2F00, fill=segments[:8],
+                                             tail=segments[8:]))
+            assert_quiet(case, index)
     return case
 
 
