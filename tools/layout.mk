@@ -93,35 +93,46 @@ check-floorplan-$(1): build/$(1)/placed.def
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# Abstracts of a routed partition: its LEF, written with the slow view,
-# and a Liberty view per corner on the extracted wires, each corner in a
-# session of its own
+# The top places the partitions' abstracts
+readout_top_VIEW_LEFS = $(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/views/$(level).lef)
+readout_top_VIEW_LIBS = $(foreach level,$(LAYOUT_PARTITIONS),$(foreach pair,$(LAYOUT_CORNERS),\
+  build/$(level)/views/$(level)_$(firstword $(subst :, ,$(pair))).lib))
+layout_view_libs = $(if $(filter readout_top,$(1)),$(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/views/$(level)_$(2).lib))
+
+# Abstracts of every routed level, the top's for hand-off: its LEF,
+# written with the slow view, and a Liberty view per corner on the
+# extracted wires, each corner in a session of its own
 define layout_view
 build/$(1)/views/$(1)_$(2).lib: build/$(1)/final/final.def build/$(1)/views.sha256
 	@mkdir -p $$(@D)
 	@echo "Abstract of $(1) at the $(2) corner"
 	@env DESIGN_NAME=$(1) PLATFORM_DIR=$$(LAYOUT_KIT) LEVEL_SDC=$$(abspath $$($(1)_SDC)) \
-	  ABSTRACT_LEFS="$$(LAYOUT_LEFS)" ABSTRACT_LIBS="$$(call layout_corner_libs,$(3))" \
+	  ABSTRACT_LEFS="$$(LAYOUT_LEFS) $$($(1)_VIEW_LEFS)" \
+	  ABSTRACT_LIBS="$$(call layout_corner_libs,$(3)) $$(call layout_view_libs,$(1),$(2))" \
 	  ABSTRACT_ODB=build/$(1)/final/final.odb ABSTRACT_SPEF=build/$(1)/final/final.spef \
 	  ABSTRACT_CORNER=$(2) ABSTRACT_LIB=$$@ \
 	  $$(if $$(filter slow,$(2)),ABSTRACT_LEF=build/$(1)/views/$(1).lef) \
 	  $$(LAYOUT_RUN) flow/abstract.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 endef
-$(foreach level,$(LAYOUT_PARTITIONS),$(foreach pair,$(LAYOUT_CORNERS),$(eval \
+$(foreach level,$(LAYOUT_LEVELS),$(foreach pair,$(LAYOUT_CORNERS),$(eval \
   $(call layout_view,$(level),$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))))
-$(foreach level,$(LAYOUT_PARTITIONS),$(eval build/$(level)/views/$(level).lef: build/$(level)/views/$(level)_slow.lib))
+$(foreach level,$(LAYOUT_LEVELS),$(eval build/$(level)/views/$(level).lef: build/$(level)/views/$(level)_slow.lib))
 
 build/%/views.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum flow/abstract.tcl $($*_SDC) > $@.new
+	@sha256sum flow/abstract.tcl $($*_SDC) $($*_VIEW_LEFS) $($*_VIEW_LIBS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The top places the partitions' abstracts
-readout_top_VIEW_LEFS = $(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/views/$(level).lef)
-readout_top_VIEW_LIBS = $(foreach level,$(LAYOUT_PARTITIONS),$(foreach pair,$(LAYOUT_CORNERS),\
-  build/$(level)/views/$(level)_$(firstword $(subst :, ,$(pair))).lib))
+build/readout_top/views.sha256: $(readout_top_VIEW_LEFS) $(readout_top_VIEW_LIBS)
 build/readout_top/layout.sha256: $(readout_top_VIEW_LEFS) $(readout_top_VIEW_LIBS)
 readout_top_LAYOUT_INPUTS += $(readout_top_VIEW_LEFS) $(readout_top_VIEW_LIBS)
+
+# Hand-off views of every level
+LAYOUT_VIEWS := $(foreach level,$(LAYOUT_LEVELS),build/$(level)/views/$(level).lef \
+  $(foreach pair,$(LAYOUT_CORNERS),build/$(level)/views/$(level)_$(firstword $(subst :, ,$(pair))).lib))
+help_lines += "views             LEF and a Liberty view per corner of every routed level, in build/LEVEL/views"
+views: $(LAYOUT_VIEWS)
+.PHONY: views
 
 # Continuous integration: the bank slice placed, with the flow's checks at
 # the floorplan and after global placement, then held to the floorplan
