@@ -173,21 +173,32 @@ Hand-off views
 --------------
 
 The views below are built by ``make signoff``, which rebuilds every level
-from a clean checkout and runs the sign-off checks. They are build
-results and are not kept in the repository.
+from a clean checkout and runs the sign-off checks (``make views`` builds
+the LEF and Liberty views of the routed levels alone). They are build
+results and are not kept in the repository. Each level has its own set,
+so the top can also be taken flat with its partitions' netlists and
+parasitics.
 
-============== =================================================================
-view           content
-============== =================================================================
-GDS            ``readout_top`` with the partitions and SRAMs merged in
-LEF            outline, pins and obstructions, signal routing up to M7, power
-               on M8 and M9
-Liberty        a timing model for each corner, slow (SS) and fast (FF) for
-               timing and typical for power
-netlist        the gate-level netlist of each level, scan chains stitched
-SPEF           extracted parasitics of each level for each corner
-SDC            the top's constraints for the ``func`` and ``shift`` modes
-============== =================================================================
+============== ===================================== ==========================================
+view           file                                  content
+============== ===================================== ==========================================
+GDS            ``build/LEVEL/final/final.gds``       the top with the partitions and SRAMs
+                                                     merged in
+LEF            ``build/LEVEL/views/LEVEL.lef``       outline, pins and obstructions; the top's
+                                                     signal routing up to M7, power on M8 and
+                                                     M9
+Liberty        ``build/LEVEL/views/LEVEL_slow.lib``, a timing model for each corner, slow (SS)
+               ``_fast.lib``, ``_typical.lib``       and fast (FF) for timing and typical for
+                                                     power, each written in a session of its
+                                                     own on the extracted wires
+netlist        ``build/LEVEL/final/final.v``         the gate-level netlist, scan chains
+                                                     stitched
+SPEF           ``build/LEVEL/final/final.spef``      extracted parasitics; the kit has one set
+                                                     of extraction rules, which serves every
+                                                     corner
+SDC            ``constraints/LEVEL.func.sdc``,       the constraints for the ``func`` and
+               ``constraints/LEVEL.shift.sdc``       ``shift`` modes
+============== ===================================== ==========================================
 
 The SRAMs' timing views are abstract and have a single corner. Every
 figure of the hand-off that involves an SRAM path is therefore an estimate,

@@ -34,10 +34,12 @@ CI_STEPS = [
     ("clocks_selftest", "clock-selftest", 900),
 ]
 
-# The whole sign-off: every level to GDS, sign-off's run at each level, the
-# partitions first, then the project's own checks on the finished levels
+# The whole sign-off: every level to GDS and its hand-off views, sign-off's
+# run at each level, the partitions first, then the project's own checks on
+# the finished levels
 SIGNOFF_STEPS = (
     [(f"final_{level}", f"final-{level}", 10800) for level in LEVELS]
+    + [("views", "views", 1800)]
     + [(f"signoff_{level}", f"signoff-{level}", 14400) for level in LEVELS]
     + [(f"scan_{level}", f"scan-{level}", 3600) for level in LEVELS]
     + [(f"xcheck_rtl_{level}", f"xcheck-rtl-{level}", 900) for level in LEVELS]
