@@ -19,3 +19,4 @@ the top, unless the row says otherwise.
    08, "top from the routed partitions: clock trunk, line merge in pairs, die 386 x 267 um, density 0.50, second detailed route", "GDS, whole sign-off of the top on record: SIGNOFF FAIL, 18 checks passed", "top +125 (flow), flat +67.6", 0, "flat +4.8 at FF, the top's own run -0.6", 0, "0 after the second detailed route", "26,066 in the top; 141,543 routed in all"
    09, "top: scan end nets named apart, V6 cut pitch, channel pitch, clock leaves lifted on the global routes, hold and slew ECO with stronger drivers, denser M8 and M9", "GDS, whole sign-off of the top: SIGNOFF FAIL, 27 checks passed, slew (1 pin) and static drop (2.29%) fail", "top +73.6, flat +42.5", 0, "top +16.7 (all corners), flat +3.6 at FF", 0, "0 (router)", "28,346 in the top; 143,823 routed in all"
    10, "formatter centred on an M7 strap pair, ECO buffers partition pins and takes out hold buffers that paths near the setup limit no longer need, drop judged from the supply bumps, sharper bench", "GDS, whole sign-off of every level: SIGNOFF PASS", "top +39.5, flat +7.7", 0, "top +14.4 (all corners), flat +2.6 at FF", 0, "0 (router)", "27,999 in the top; 143,476 routed in all"
+   11, "make signoff in one command from a clean checkout, at the run 10 commit and again with the bench that reaches the scheduler's slot 10, 11 and 14 picks", "GDS, whole sign-off of every level and the project's own checks: SIGNOFF PASS, 22 steps passed, about 160 minutes", "top +39.5, flat +7.7", 0, "top +14.4 (all corners), flat +2.6 at FF", 0, "0 (router)", "27,999 in the top; 143,476 routed in all (layouts of run 10)"
