@@ -31,3 +31,14 @@ period_ns = 10.0
 name = ["*"]
 modes = ["func", "shift"]
 uncertainty_ns = [0.008, 0.032]
+
+# Outline at the specification's starting utilization of 52%, set at RTL
+# freeze. Starting utilization counts the netlist as it enters global
+# placement (synthesized cells with scan flops, clock gates, spares, taps and
+# ties) and the three SRAMs over the core, before any repair, tree or hold
+# buffer. At about 4,000 um2 of such cells the core is about 15,800 um2 and
+# the die about 91.6 x 176.6 um; the bounds allow for that estimate.
+[[goal]]
+figure = "die_area_um2"
+min = 15500
+max = 16800

@@ -31,3 +31,12 @@ period_ns = 10.0
 name = ["*"]
 modes = ["func", "shift"]
 uncertainty_ns = [0.008, 0.032]
+
+# Outline at the specification's starting utilization of 54%, set at RTL
+# freeze, counted as for the bank slice. At about 2,000 um2 of cells and the
+# two staging SRAMs the core is about 9,400 um2 and the die about
+# 194 x 51 um; the bounds allow for that estimate.
+[[goal]]
+figure = "die_area_um2"
+min = 9400
+max = 10400

@@ -79,3 +79,11 @@ load_ff = 10
 [[goal]]
 figure = "bench_stream_utilization_pct"
 min = 99.0
+
+# Die from four bank slices at their starting utilization, channels of at
+# most 12 um, the formatter row and the port bands, about 1.5:1 (about
+# 411 x 267 um at the slices' estimate), set at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+min = 104000
+max = 116000
