@@ -4,10 +4,12 @@ export DESIGN_NAME = bank_slice
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(FLOW_DIR)/common.mk
 
-# Outline of 85 x 176 um at 52% utilization. The height takes the two
-# stacked 84 um SRAMs on the west edge.
-export DIE_AREA = 0 0 85.32 176.58
-export CORE_AREA = 0.54 1.08 84.78 175.5
+# Outline of 92 x 177 um at the specification's starting utilization of
+# 52%: 8,207 um2 of cells, taps and SRAMs enter global placement (run 12)
+# over a core of 90.7 x 174.4 um. The height takes the two stacked 84 um
+# SRAMs on the west edge.
+export DIE_AREA = 0 0 91.8 176.58
+export CORE_AREA = 0.54 1.08 91.26 175.5
 export PLACE_DENSITY = 0.52
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/bank_slice/floorplan.tcl

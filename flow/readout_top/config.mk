@@ -5,14 +5,14 @@ export DESIGN_NAME = readout_top
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(FLOW_DIR)/common.mk
 
-# Die of 386 x 267 um (1.45:1): four slices in a row along the south edge
+# Die of 412 x 267 um (1.54:1): four slices in a row along the south edge
 # with 12 um channels, the formatter above slices 1 and 2, a band of 12 um
 # along the south edge for the memory port stages and one of 14 um along
 # the north edge for the dma_ stage. With a north band of 9 um the dma_
 # stage's FIFO spilled into the channel and global routing overflowed
 # above the formatter's stream pins.
-export DIE_AREA = 0 0 386.1 266.76
-export CORE_AREA = 0.54 1.08 385.56 265.68
+export DIE_AREA = 0 0 412.02 266.76
+export CORE_AREA = 0.54 1.08 411.48 265.68
 
 # The port stages must pack into the edge bands by their pins. At a
 # density of 0.30 the placer pushed most of the dma_ stage out of the
