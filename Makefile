@@ -75,13 +75,18 @@ layout_report_lefs := $(layout_report_kit)/asap7_tech_1x_201209.lef \
 layout_report_def_bank_slice ?= build/bank_slice/final/final.def
 layout_report_def_formatter ?= build/formatter/final/final.def
 layout_report_def_readout_top ?= build/readout_top/final/final.def
+# Starting utilization is read on the database that enters global placement
+layout_report_start_def_bank_slice ?= build/bank_slice/stages/3_2_place_iop.def
+layout_report_start_def_formatter ?= build/formatter/stages/3_2_place_iop.def
+layout_report_start_def_readout_top ?= build/readout_top/stages/3_2_place_iop.def
 layout_report_views_readout_top := build/bank_slice/views/bank_slice.lef build/formatter/views/formatter.lef
 
-help_lines += "layout-report-LEVEL  SLVT, utilization, channels, pin sides, layers and spares of the finished LEVEL"
+help_lines += "layout-report-LEVEL  starting utilization, SLVT, utilization, channels, pin sides, layers and spares of the finished LEVEL"
 help_lines += "layout-selftest   the layout report on its own passing and failing cases"
 
 $(addprefix layout-report-,$(layout_report_levels)): layout-report-%:
 	python3 scripts/layout_report.py check $* --def $(layout_report_def_$*) \
+	  --start-def $(layout_report_start_def_$*) \
 	  --lef $(layout_report_lefs) $(layout_report_views_$*) \
 	  --floorplan flow/readout_top/floorplan.tcl --out build/layout_report/$*.txt
 

@@ -30,23 +30,26 @@ LEVELS = {
     "bank_slice": {
         "max_layer": "M6",
         "start_utilization": 52,
+        "start_window": (51.0, 53.0),
         "sides": [("south", ["mem_*"]), ("north", ["*"])],
         "larger": ["u_read_scheduler.grant_q*"],
     },
     "formatter": {
         "max_layer": "M6",
         "start_utilization": 54,
+        "start_window": (53.0, 55.0),
         "sides": [("north", ["dma_*"]), ("south", ["*"])],
         "larger": [],
     },
     "readout_top": {
         "max_layer": "M7",
         "start_utilization": None,
+        "start_window": None,
         "sides": None,
         "larger": ["u_reg_block.irq*"],
     },
 }
-GROUPS = ("slvt", "utilization", "channels", "pins", "layers", "spares")
+GROUPS = ("start", "slvt", "utilization", "channels", "pins", "layers", "spares")
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 
 
@@ -810,7 +813,7 @@ def check_slvt(level, report):
                           for flavour in FLAVOURS.values()))
 
 
-def check_utilization(level, report, target):
+def used_area(level):
     x0, y0, x1, y1 = level.core()
     core_area = level.microns(x1 - x0) * level.microns(y1 - y0)
     parts = {"cell": 0.0, "tap": 0.0, "endcap": 0.0, "block": 0.0}
@@ -818,6 +821,31 @@ def check_utilization(level, report, target):
         kind = level.kind(component)
         if kind in parts:
             parts[kind] += level.area(component)
+    return core_area, parts
+
+
+# Starting utilization: the netlist as it enters global placement (cells
+# with their scan flops, clock gates, spares, taps and ties, and the SRAMs)
+# over the core, before any repair, tree or hold cell
+def check_start(level, report, window):
+    core_area, parts = used_area(level)
+    used = sum(parts.values())
+    if used == 0:
+        report.result(False, "start", "no cell or macro in the starting DEF")
+        return
+    utilization = 100.0 * used / core_area
+    if window is None:
+        report.result(True, "start", f"{utilization:.2f}% of the {core_area:,.1f} um2 core at the start (not bounded)")
+    else:
+        low, high = window
+        report.result(low <= utilization <= high, "start",
+                      f"{utilization:.2f}% of the {core_area:,.1f} um2 core at the start (window {low:.0f} to {high:.0f}%)")
+    report.note(f"cells {parts['cell']:,.1f} um2, taps and end caps {parts['tap'] + parts['endcap']:,.1f} um2, "
+                f"macros and partitions {parts['block']:,.1f} um2")
+
+
+def check_utilization(level, report, target):
+    core_area, parts = used_area(level)
     used = sum(parts.values())
     if used == 0:
         report.result(False, "utilization", "no cell or macro in the DEF")
@@ -1404,6 +1432,8 @@ def run_check(arguments):
         return 1
     groups = GROUPS if arguments.only in (None, "all") else tuple(arguments.only.split(","))
     header = [f"Layout report of {level_name}", f"DEF  {arguments.def_path}"]
+    if arguments.start_def:
+        header.append(f"starting DEF  {arguments.start_def}")
     try:
         unknown = [group for group in groups if group not in GROUPS]
         if unknown:
@@ -1418,7 +1448,16 @@ def run_check(arguments):
             kind = level.kind(component)
             counts[kind] = counts.get(kind, 0) + 1
         header.append("components " + ", ".join(f"{kind} {counts[kind]:,}" for kind in sorted(counts)))
+        def start():
+            if not arguments.start_def:
+                raise InputError("no starting DEF given (--start-def)")
+            start_layout = read_def(arguments.start_def, library)
+            if start_layout.design != level_name:
+                raise InputError(f"the starting DEF holds design '{start_layout.design}', not {level_name}")
+            check_start(Level(level_name, start_layout, library), report, LEVELS[level_name]["start_window"])
+
         checks = {
+            "start": start,
             "slvt": lambda: check_slvt(level, report),
             "utilization": lambda: check_utilization(level, report, LEVELS[level_name]["start_utilization"]),
             "channels": lambda: check_channels(level, report) if level_name == "readout_top" else None,
@@ -1466,6 +1505,7 @@ def run_selftest(arguments):
         floorplan = cases / row[5] if len(row) == 6 else ROOT / "flow" / "readout_top" / "floorplan.tcl"
         report_path = out / f"{number:02d}_{pathlib.Path(case).stem}.txt"
         command = [sys.executable, __file__, "check", level, "--def", str(cases / case),
+                   "--start-def", str(cases / case),
                    "--lef", str(cases / lef), "--floorplan", str(floorplan), "--only", only,
                    "--out", str(report_path)]
         try:
@@ -1497,6 +1537,7 @@ def main():
     check = commands.add_parser("check", help="measure one level's layout")
     check.add_argument("level", help="bank_slice, formatter or readout_top")
     check.add_argument("--def", dest="def_path", required=True)
+    check.add_argument("--start-def", help="the DEF that enters global placement, for the starting utilization")
     check.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
     check.add_argument("--floorplan", default=str(ROOT / "flow" / "readout_top" / "floorplan.tcl"),
                        help="the top's floorplan script, for its port sides")

@@ -212,7 +212,7 @@ def bank_slice(variant=""):
     for index, flavour in enumerate(flavours):
         base = ("INVx1", "NAND2x1", "BUFx2")[index % 3]
         design.cell(f"u_logic_{index}", f"{base}_ASAP7_75t_{flavour}", 6.0 + 2.5 * index, 1.08 + 0.27 * (index % 5))
-    bulk = 13 if variant == "spare_share" else 1
+    bulk = {"spare_share": 13, "start": 6}.get(variant, 1)
     for index in range(bulk):
         design.cell(f"u_bulk_{index}", "WIDEx1_ASAP7_75t_R", 1.08, 23.0 + 0.27 * index)
     design.cell("clkbuf_0_core_clk", "BUFx2_ASAP7_75t_L", 20.0, 28.08)
@@ -221,8 +221,8 @@ def bank_slice(variant=""):
         design.cell(f"TAP_{index}", "TAPCELL_ASAP7_75t_L", 0.54, 1.08 + 0.54 * index)
         design.cell(f"FILLER_{index}", "FILLER_ASAP7_75t_R", 38.0, 1.08 + 0.27 * index)
     design.cell("DECAP_0", "DECAPx1_ASAP7_75t_R", 36.0, 1.08)
-    if variant == "utilization":
-        for index in range(11):
+    if variant in ("utilization", "start"):
+        for index in range(11 if variant == "utilization" else 5):
             design.cell(f"u_ram_extra_{index}", "ram_case", 10.0 + 8.0 * (index % 3), 0.5 + 10.0 * (index // 3),
                         "FIXED")
 
@@ -368,12 +368,21 @@ def readout_top(variant=""):
     return design
 
 
+# The good cases are far below the starting utilization, which cases of
+# their own hold to its window
+LAYOUT_CHECKS = "slvt,utilization,channels,pins,layers,spares"
+
 CASES = [
     # case, level, design, what it breaks, check, expected key
-    ("layout_slice.def", "bank_slice", bank_slice(), "the bank slice's good case", "all", "pass"),
+    ("layout_slice.def", "bank_slice", bank_slice(), "the bank slice's good case", LAYOUT_CHECKS, "pass"),
     ("layout_slice_slvt.def", "bank_slice", bank_slice("slvt"), "twelve SLVT cells of 32", "slvt", "slvt"),
     ("layout_slice_utilization.def", "bank_slice", bank_slice("utilization"), "twelve SRAMs in a small core",
      "utilization", "utilization"),
+    ("layout_slice_start.def", "bank_slice", bank_slice("start"), "52% of the core at the start", "start", "pass"),
+    ("layout_slice_start_low.def", "bank_slice", bank_slice(), "9% of the core at the start", "start", "start"),
+    ("layout_slice_start_high.def", "bank_slice", bank_slice("utilization"), "93% of the core at the start",
+     "start", "start"),
+    ("layout_top_start.def", "readout_top", readout_top(), "the top, whose start is not bounded", "start", "pass"),
     ("layout_slice_pins.def", "bank_slice", bank_slice("pins"), "mem_rvalid on the north edge", "pins",
      "pins.sides"),
     ("layout_slice_pin_inside.def", "bank_slice", bank_slice("pin_inside"), "sts_drop inside the outline",
@@ -399,10 +408,10 @@ CASES = [
     ("layout_slice_spare_clock.def", "bank_slice", bank_slice("spare_clock"), "a spare flop on a gate output",
      "spares", "spares.clock"),
     ("layout_slice_bad_via.def", "bank_slice", bank_slice("bad_via"), "a via that no LEF defines", "all", "input"),
-    ("layout_formatter.def", "formatter", formatter(), "the formatter's good case", "all", "pass"),
+    ("layout_formatter.def", "formatter", formatter(), "the formatter's good case", LAYOUT_CHECKS, "pass"),
     ("layout_formatter_pins.def", "formatter", formatter("pins"), "dma_tvalid south, line_credit north", "pins",
      "pins.sides"),
-    ("layout_top.def", "readout_top", readout_top(), "the top's good case", "all", "pass"),
+    ("layout_top.def", "readout_top", readout_top(), "the top's good case", LAYOUT_CHECKS, "pass"),
     ("layout_top_channels.def", "readout_top", readout_top("channels"), "the formatter 14 um above the slices",
      "channels", "channels.width"),
     ("layout_top_arrangement.def", "readout_top", readout_top("arrangement"), "slices 1 and 2 swapped", "channels",
