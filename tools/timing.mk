@@ -155,3 +155,22 @@ clock-selftest: timing-libs
 	  TIMING_SPEFS="$(TIMING_CASES)/timing_top.spef u_left=$(TIMING_CASES)/timing_block.spef u_right=$(TIMING_SELFTEST)/absent.spef")
 	@echo "`grep -c pass $(TIMING_SELFTEST)/results` passed, `grep -c fail $(TIMING_SELFTEST)/results` failed"
 	@! grep -q fail $(TIMING_SELFTEST)/results
+
+# Hold cells of a routed level by the class of endpoint they delay, with
+# their area and their power at the typical corner, from sign-off's
+# netlist and parasitics. The top reads its partitions' typical views. A
+# flow's own netlist and parasitics can stand in, for example
+#   make hold-classes-readout_top hold_netlist=build/readout_top/final/final.v hold_spef=build/readout_top/final/final.spef
+help_lines += "hold-classes-LEVEL  hold cells of the routed LEVEL by endpoint class into build/timing/LEVEL/hold_classes.rpt"
+.PHONY: $(addprefix hold-classes-,$(levels))
+hold_view_libs_readout_top = $(foreach level,$(partitions),build/$(level)/views/$(level)_typical.lib)
+hold_view_libs ?= $(hold_view_libs_$(1))
+$(addprefix hold-classes-,$(levels)): hold-classes-%: timing-libs
+	@mkdir -p build/timing/$*
+	@env HOLD_LEVEL=$* HOLD_LIBS="$(call timing_libs,TT) $(call hold_view_libs,$*)" \
+	  HOLD_NETLIST=$(or $(hold_netlist),$(TIMING_SIGNOFF)/$*/layout/final.v) \
+	  HOLD_SPEF=$(or $(hold_spef),$(call timing_spef,$*,TT)) \
+	  HOLD_SDC=constraints/$*.func.sdc HOLD_REPORT=build/timing/$*/hold_classes.rpt \
+	  $(TIMING_RUN) scripts/hold_classes.tcl > build/timing/$*/hold_classes.log 2>&1 \
+	  || { tail -20 build/timing/$*/hold_classes.log; exit 1; }
+	@cat build/timing/$*/hold_classes.rpt
