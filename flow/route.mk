@@ -17,12 +17,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -sink_clustering_enable -repair_clock_nets $(CTS_LIMITS)
 
 # Timing repair
-# Hold is repaired at the fast corner with 10 ps over the 8 ps uncertainty,
-# because flat timing at the top reads hold inside a block a few ps worse
-# than the block alone. It is repaired once, on global routes. A repair on
-# the placement's estimates as well added buffers that global routing then
-# added to (2,113 hold buffers in all, against 1,973).
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired once, at the fast corner, on the extracted wires after
+# detailed routing (flow/eco_procs.tcl).
 export SETUP_SLACK_MARGIN = 0
 
 # The placement bars every cell of a fractional drive, the HB delay cells
@@ -33,7 +29,14 @@ override export DONT_USE_CELLS := $(filter-out *xp*_ASAP7*,$(DONT_USE_CELLS)) \
   NOR*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
 
 # Global routing
+# The hook repairs slew and setup. The stock repair is skipped, since it
+# would repair hold as well, ahead of the routed wires.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Hold and slew ECO on the routed wires. The top has its own, which its
+# config.mk names.
+export POST_DETAIL_ROUTE_TCL ?= $(FLOW_DIR)/route_eco.tcl
 
 # Antennas: the kit has no antenna rules
 export SKIP_ANTENNA_REPAIR = 1

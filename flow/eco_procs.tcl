@@ -1,0 +1,343 @@
+# ECO rounds on the routed wires, shared by every level
+#
+# Hold and slew are repaired on the extracted wires, in rounds: each
+# repairs, legalises the new and resized cells with the others locked,
+# routes again only the nets of new, resized or moved cells, and extracts
+# again. The first round repairs slew and hold, the second takes out hold
+# buffers that paths near the setup limit no longer need, the next two
+# give stronger drivers to the nets still over the slew limit while that
+# lowers the count of pins over their limits, and the last buffers
+# partition pins still over it.
+#
+# Hold was repaired on the global routes before, with 10 ps of margin in
+# the partitions and 18 ps at the top, since hold there moved by up to
+# 18 ps from the global routes to the extracted wires. Scan hops, whose
+# flops stand side by side, kept 9.6 ps of hold slack at the median on the
+# top's global routes (1,882 of them under 12 ps, 54 under 0), so that
+# margin alone put a hold cell on most of them: 1,707 of the slice's 2,318
+# hold cells and 4,524 of the top's 8,796 were on scan inputs (run 10).
+# Here the wires are as the final report reads them, and the margin only
+# covers flat timing, which read hold inside a block 4 to 6 ps worse than
+# the block alone.
+set ::eco_hold_margin 6
+# Sign-off read slew 3 to 6% above the final report
+set ::eco_slew_margin 10
+
+# Worst slack in ps of one kind at one corner
+proc eco_worst {delay scene} {
+  set worst [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
+  return [expr {[llength $worst] ? [[lindex $worst 0] slack] * 1e12 : 0.0}]
+}
+
+# Parasitics as the final report reads them: the extraction written to
+# SPEF and read back. The extraction for timing alone read the slew on
+# the long wires far lower (8 pins over the limit where the final report
+# then read 14, up to 439 ps).
+define_process_corner -ext_model_index 0 X
+proc eco_parasitics {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) 5_2_route_eco.spef]
+  write_spef $spef
+  read_spef $spef
+}
+
+proc eco_status {label} {
+  utl::info FLW 940 [format "ECO %s: worst hold %.1f ps at fast, worst setup %.1f ps at slow, %d slew and %d capacitance violations" \
+    $label [eco_worst min fast] [eco_worst max slow] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Drivers of nets with a pin over 90% of the slew limit (the libraries'
+# default maximum transition, 320 ps) are swapped for a stronger cell of
+# the same function and flavour: a buffer (or an HB delay cell put in as
+# one) for BUFx8, a logic cell for the strongest of its own drives x8,
+# x6, x5, x4, x3 and x2 that the library has. Setup and slew repair had
+# left weak buffers there, down to HB1xp67, on routes of up to 224 um, and
+# the buffers that slew repair adds on such a net are routed round the
+# same crowd, while a stronger driver keeps the net as it is.
+proc eco_stronger_master {name} {
+  set db [ord::get_db]
+  if {[regexp {^(BUFx[0-9]+f?|HB[0-9]xp67)_ASAP7_75t_(R|L|SL)$} $name -> kind flavour]} {
+    if {$kind in {BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}} {
+      return NULL
+    }
+    return [$db findMaster BUFx8_ASAP7_75t_$flavour]
+  }
+  if {![regexp {^([A-Z][A-Za-z0-9]*)x([0-9]+)_ASAP7_75t_(R|L|SL)$} $name -> family drive flavour] ||
+      [regexp {^(ICG|SDF|DFF|DHL|DLL|TIE)} $family]} {
+    return NULL
+  }
+  foreach stronger {8 6 5 4 3 2} {
+    if {$stronger <= $drive} {
+      return NULL
+    }
+    set master [$db findMaster ${family}x${stronger}_ASAP7_75t_$flavour]
+    if {$master ne "NULL"} {
+      return $master
+    }
+  }
+  return NULL
+}
+
+proc eco_strong_drivers {} {
+  set block [ord::get_db_block]
+  set limit [expr {0.9 * [sta::time_sta_ui 320e-12]}]
+  set swapped 0
+  foreach net [get_nets *] {
+    set driver {}
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst < $limit || $driver eq {}} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [eco_stronger_master [[$inst getMaster] getName]]
+    if {$master eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  utl::info FLW 943 [format "ECO: %d drivers of nets over %.0f ps of slew swapped for stronger cells" $swapped $limit]
+}
+
+# A partition's output pin can be given no stronger driver, so a net that
+# it drives over 90% of the slew limit gets a BUFx8 just outside the
+# partition's edge, beside the pin. Put at the pin itself, inside the
+# outline, the buffer was legalised some way off, and the router left
+# shorts at its pins (run 09).
+proc eco_pin_buffers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+  set gap [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+  set limit [expr {0.9 * [sta::time_sta_ui 320e-12]}]
+  set count 0
+  foreach net [get_nets *] {
+    set driver {}
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst < $limit || $driver eq {} || ![get_property [get_cells -of_objects $driver] is_macro]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set iterm [$inst findITerm [lindex [split [get_full_name $driver] /] end]]
+    set long [$iterm getNet]
+    set name eco_pin_buffer_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set short [odb::dbNet_create $block ${name}_in]
+    $iterm disconnect
+    $iterm connect $short
+    [$buffer findITerm A] connect $short
+    [$buffer findITerm Y] connect $long
+
+    # Beside the pin, across the nearest edge
+    set pin [$iterm getBBox]
+    set edge [$inst getBBox]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set away [dict create \
+      north [expr {[$edge yMax] - [$pin yMax]}] south [expr {[$pin yMin] - [$edge yMin]}] \
+      east [expr {[$edge xMax] - [$pin xMax]}] west [expr {[$pin xMin] - [$edge xMin]}]]
+    set side [lindex [lsort -stride 2 -index 1 -integer $away] 0]
+    switch $side {
+      north { set x [$pin xMin]; set y [expr {[$edge yMax] + $gap}] }
+      south { set x [$pin xMin]; set y [expr {[$edge yMin] - $gap - $height}] }
+      east { set x [expr {[$edge xMax] + $gap}]; set y [$pin yMin] }
+      west { set x [expr {[$edge xMin] - $gap - $width}]; set y [$pin yMin] }
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 944 [format "ECO: %s beside %s (%s edge), net %s at %.0f ps" \
+      $name [get_full_name $driver] $side [$long getName] $worst]
+    incr count
+  }
+  return $count
+}
+
+# Hold buffers that the routed wires no longer need, on paths near the
+# setup limit. Hold is repaired on the global routes with 18 ps of margin,
+# and the routed wires often give more: a port path into a memory stage
+# kept 41 ps of hold slack behind two hold buffers while its setup slack
+# was 29 ps, and flat timing, whose port reference is the mean of every
+# level's registers, read that setup 32 ps lower (run 10). A hold buffer
+# on a path under the setup target is taken out while the hold slack
+# through it, less its own delay, stays above the hold margin. Only the
+# hold repair's own buffers (hold*) are taken out.
+set ::eco_setup_target 50
+set ::eco_extra_nets {}
+
+proc eco_trim_hold {} {
+  set block [ord::get_db_block]
+  set removed 0
+  for {set pass 0} {$pass < 50} {incr pass} {
+    set found {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+                        -endpoint_path_count 1 -slack_max $::eco_setup_target] {
+      foreach pin [[$path_end path] pins] {
+        set name [get_full_name $pin]
+        if {![regexp {^(hold[0-9]+)/A$} $name -> buffer]} {
+          continue
+        }
+        set output [get_pins $buffer/Y]
+        set slack [get_property $output slack_min]
+        if {![string is double -strict $slack]} {
+          continue
+        }
+        set delay 0.0
+        foreach edge {rise fall} {
+          set delay [expr {max($delay, [get_property $output arrival_min_$edge] - [get_property $pin arrival_min_$edge])}]
+        }
+        if {$slack - $delay >= $::eco_hold_margin} {
+          set found $buffer
+          break
+        }
+      }
+      if {$found ne {}} {
+        break
+      }
+    }
+    if {$found eq {}} {
+      break
+    }
+    foreach iterm [[$block findInst $found] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend ::eco_extra_nets [$net getName]
+      }
+    }
+    remove_buffers $found
+    incr removed
+  }
+  utl::info FLW 945 "ECO: $removed hold buffers taken out of paths under $::eco_setup_target ps of setup slack"
+  return $removed
+}
+
+# Round 1 repairs slew and hold and swaps weak drivers; later rounds only
+# swap the drivers of nets still over the limit after routing, and the
+# last one buffers partition pins
+proc eco_round {round {kind swap}} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  if {$kind eq "clock"} {
+    if {[eco_clock_lift] == 0} {
+      global_route -end_incremental
+      return
+    }
+  } elseif {$kind eq "pins"} {
+    if {[eco_pin_buffers] == 0} {
+      global_route -end_incremental
+      return
+    }
+  } elseif {$kind eq "trim"} {
+    if {[eco_trim_hold] == 0} {
+      global_route -end_incremental
+      return
+    }
+  } else {
+    if {$round == 1} {
+      repair_design -slew_margin $::eco_slew_margin
+      repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent 40
+    }
+    eco_strong_drivers
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name $::eco_extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  set ::eco_extra_nets {}
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 941 "ECO round $round: [dict size $before] cells before, $changed new, resized or moved,\
+    [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 40 -output_drc $::env(REPORTS_DIR)/5_route_drc_eco_$round.rpt -verbose 1
+  eco_parasitics
+  eco_status "after round $round"
+}
+
+# A driver round that leaves no fewer pins over their limits ends the
+# ECO. With
+# slew repair in every round and no driver swaps, the count went from 11
+# to 12, 14 and 13 in three rounds, since the buffers that repair adds are
+# routed round the same crowded part of the channel.
+proc eco_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+
+# Every level's rounds after its own
+proc eco_sequence {} {
+  eco_round 1
+  eco_round 2 trim
+  set over [eco_misses]
+  foreach round {3 4} {
+    if {$over == 0} {
+      break
+    }
+    eco_round $round
+    set now [eco_misses]
+    if {$now >= $over} {
+      break
+    }
+    set over $now
+  }
+
+  # Partition pins over the limit
+  if {[eco_misses] > 0} {
+    eco_round 5 pins
+  }
+}
