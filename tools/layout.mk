@@ -172,7 +172,7 @@ ROUTE_CTS_LIMITS := -max_skew 30 -max_slew 45
 
 ROUTE_CTS_FILES := flow/route.mk flow/cts.tcl flow/post_cts.tcl flow/report_route.tcl
 ROUTE_GRT_FILES := flow/route.mk flow/route.tcl
-ROUTE_DRT_FILES := flow/route.mk
+ROUTE_DRT_FILES := flow/route.mk flow/eco_procs.tcl flow/route_eco.tcl
 ROUTE_FINAL_FILES := flow/route.mk flow/finish.tcl
 
 .PHONY: $(addprefix route-,$(LAYOUT_LEVELS)) $(addprefix final-,$(LAYOUT_LEVELS))
