@@ -122,8 +122,10 @@ offset    name                   access fields
                                         strict_age
 0x004     STATUS                 RO     [0] busy, [1] aborted, [2] error,
                                         [3] last_error
-0x008     IRQ_STATUS             W1C    [0] done, [1] error
-0x00C     IRQ_ENABLE             RW     [1:0], one enable per IRQ_STATUS bit
+0x008     IRQ_STATUS             W1C    [0] done, [1] error, [2] drop (B1
+                                        only)
+0x00C     IRQ_ENABLE             RW     [1:0] (B1: [2:0]), one enable per
+                                        IRQ_STATUS bit
 0x010+16n INDEX_BASE_n           RW     [31:8] base address of channel n's
                                         index (bits 7:0 read zero)
 0x014+16n INDEX_COUNT_n          RW     [23:0] descriptors in channel n's
@@ -171,4 +173,44 @@ two reads on one bank in one channel     the scheduler's rule (specification,
                                          Read planning and scheduling)
 equal timestamps in two channels         lower channel first
 equal timestamps in one channel          index order
+======================================== ===================================
+
+B1 stepping
+-----------
+
+A0 is the frozen design, and B1 is its metal-only stepping. The ports are
+the same in both. B1 changes what is seen in two places.
+
+At each memory port, a data read that hits an open row is issued ahead
+of the oldest waiting read of its channel at most eight times running.
+After eight such issues in a row, the next data read issued is the
+oldest one. Descriptor reads do not count. Everything else in the
+scheduler's rule (specification, Read planning and scheduling) stays.
+
+In the registers, ``IRQ_STATUS[2]`` (drop) is set when the sort window of
+any channel drops a descriptor, the event that ``DROP_COUNT_n`` counts.
+It is cleared by writing one to it, and ``IRQ_ENABLE[2]`` lets it raise
+``reg_irq``. Both reset to zero, and in A0 both read zero and ignore
+writes.
+
+======================================== ===================================
+case                                     outcome in B1
+======================================== ===================================
+drop in the cycle that a write of 1      the bit stays set
+clears ``IRQ_STATUS[2]``
+drop with ``IRQ_ENABLE[2]`` clear        the bit is set, ``reg_irq`` is not
+                                         raised for it
+drops in consecutive cycles or in        the bit is set once and stays set
+several channels at once
+start of a pass                          the bit keeps its value
+drop while ``cfg_rst_n`` holds the       lost, the bit stays clear
+register block in reset
+``core_rst_n`` alone                     the bit keeps its value, and a
+                                         drop held for the register block
+                                         is recorded or lost as the
+                                         specification's reset timeline
+                                         gives for held events
+abort while a row miss waits behind      the reads planned before the
+row hits                                 abort are still issued, under the
+                                         same limit
 ======================================== ===================================

@@ -476,6 +476,16 @@ them when it takes a start. The done and read-error events are held for two
 ``core_clk`` cycles, so that one ``cfg_clk`` edge samples each, and set
 ``IRQ_STATUS``, which is a register of ``reg_block``.
 
+A counter read returns the count of one ``core_clk`` edge, and nothing is
+latched by a read. Each 32-bit counter is split into two 16-bit halves, and
+the high half steps on the same edge on which the low half wraps, so a read
+never mixes halves from either side of a carry, even while a pass runs. The
+48-bit byte count is split after bit 16, and its carry reaches bit 17 one
+``core_clk`` cycle after the low part wraps. A read in that cycle finds the
+count 2^17 low. ``PASS_BYTES_LO`` and ``PASS_BYTES_HI`` are read separately,
+and a read of one does not hold the other. Both words are exact and stable
+once ``busy`` is low, and software should read the byte count then.
+
 Pass control
 ~~~~~~~~~~~~
 
@@ -874,26 +884,38 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ``61f0b50``. Any later change to it needs a
-reason from a report, a review or a failing test, named in its commit. At
-the freeze the routed levels measure as follows, with the outline that the
-starting utilization above gives each partition.
+reason from a report, a review or a failing test, named in its commit.
 
-=============== ============== =========== ============== =====================
-level           cells and taps SRAM area   core at start  outline
-=============== ============== =========== ============== =====================
-``bank_slice``  4,364 um2      4,213 um2   16,496 um2     95.7 x 176.6 um
-                                           at 52%
-``formatter``   2,245 um2      3,112 um2   9,922 um2      204.1 x 51.0 um
-                                           at 54%
-``readout_top`` 3,692 um2                                 die 427 x 285 um
-=============== ============== =========== ============== =====================
+The outlines are sized from the starting utilization: the netlist as it
+enters global placement (synthesized cells with the scan flops swapped
+in, clock gates, spare groups, taps and ties) plus the SRAMs, over the
+core area, before any repair, clock tree or hold cell. The layout report
+measures it on that database and holds the slice to 51 to 53% and the
+formatter to 53 to 55%. The SRAM stacks fix both partitions' heights, so
+the utilization sets their widths: the core is the area entering
+placement over the target and the core height (174.42 um in the slice,
+48.87 um in the formatter), and the die adds 0.54 um on each side, on
+the 0.054 um site grid. Run 12 measured the following.
 
-The SRAM stacks fix both partitions' heights, so the utilization sets their
-widths. Four slices of 95.7 um with 12 um channels and margins make a die
-about 427 um wide, and 285 um tall at 1.5:1, above the 266 um that the
-rows, the channel and the port bands need. The present layouts keep the
-first outlines (85.3 x 176.6 um, 211.1 x 51.0 um, 386.1 x 266.8 um), in
-which the slice is routed at 58.4%.
+=============== ============ =========== ========== ========== ==============
+level           cells, ties  taps        SRAMs      at start   outline
+                and spares
+=============== ============ =========== ========== ========== ==============
+``bank_slice``  3,935 um2    57 um2      4,213 um2  51.86%     91.8 x 176.6
+                                                               um
+``formatter``   1,952 um2    40 um2      3,112 um2  54.03%     194.4 x 51.0
+                                                               um
+``readout_top``                                                412.0 x 266.8
+                                                               um
+=============== ============ =========== ========== ========== ==============
+
+Four slices of 91.8 um with channels of 11.976 um and margins of about
+4.4 um make the die 412.0 um wide. Its height stays at the 266.8 um that
+the rows, the formatter, the channel and the port bands need, which gives
+1.54:1. The die areas are 16,210 um2, 9,920 um2 and 109,911 um2 against
+the specification's windows of 15,500 to 16,800, 9,400 to 10,400 and
+104,000 to 116,000 um2. Routed, the slice and the formatter stand at
+54.1% and 56.6% (run 12).
 
 Partitions and SRAMs
 ~~~~~~~~~~~~~~~~~~~~
@@ -902,10 +924,10 @@ The four slices stand in a row along the south edge, 0 to 3 west to east,
 each under its controller's pins, with channels of at most 12 um between
 them: the slices' pitch is 12 um over their width, taken down to the M5
 track pitch, so that their pins stay on the top's tracks (11.976 um in the
-present layout). Across the die that is about 4 x 85.3 + 3 x 12 = 377 um,
+present layout). Across the die that is about 4 x 91.8 + 3 x 12 = 403 um,
 leaving about 4 um at each side. The channels between the slices carry wires only, with no rows.
 The formatter spans the north row above slices 1 and 2, centred on the die.
-The die is 386 x 267 um (1.45:1): 176 um of slice, a channel of 12 um for
+The die is 412 x 267 um (1.54:1): 176 um of slice, a channel of 12 um for
 the spine, 51 um of formatter, a band of 12 um along the south edge for
 the memory port stages and one of 14 um along the north edge for the
 ``dma_`` stage, whose FIFO holds eight beats of 289 bits.
@@ -1040,7 +1062,13 @@ single           Single-channel passes on each channel, with the figure near
                  50, and a pass of one 112 B segment, whose 16 lanes leave
                  the ``tlast`` beat empty.
 drops            Runs of descriptors displaced beyond the window, several in
-                 consecutive cycles, with ``DROP_COUNT`` compared exactly.
+                 consecutive cycles, with ``DROP_COUNT`` compared exactly. A
+                 last pass discards every descriptor, some with an error
+                 response, and leaves the malformed counter one below 2^16
+                 in one slice, at exactly 2^16 in another and past it in
+                 the other two. ``ERROR_COUNT_2`` is read over and over
+                 while it crosses 2^16, and each read must lie between the
+                 read before it and the error beats returned so far.
 malformed        Each kind of malformed descriptor among good ones, and a pass
                  in which every descriptor is malformed.
 errors           Error responses on data beats (single lines, coalesced reads,
@@ -1120,3 +1148,129 @@ a take. The counterexamples of the seeded faults are listed with their
 directed tests in the models' own notes, and the testbench covers each one
 (ordering in every run, staging overflow in workload and backpressure,
 ties in timestamps).
+
+B1 stepping
+-----------
+
+A0 is the frozen design: its RTL is the one at commit ``61f0b50``, and
+``make`` rebuilds it from ``rtl/`` as it stands. B1 is the metal-only
+stepping of A0. It adds two functions, a limit on how often a row hit may
+pass the oldest read in each bank slice, and a sticky drop status bit with
+its interrupt enable in the top. Both are wired on the A0 layout from
+existing cells and spare cells alone, so no port of a partition or of the
+top changes. The RTL of B1 is A0's with the patch ``eco/b1/rtl.patch``,
+and the reference model and the testbench are patched the same way (see
+Verification of B1 below).
+
+Pass limit
+~~~~~~~~~~
+
+A pass is a pick of a row hit while an older read waits in the queue,
+which is the bypass event of A0 (it pulses ``bypass`` and is counted in
+``BYPASS_COUNT_n``). In B1 a row hit may pass the oldest read at most
+eight times running. After the eighth pass in a row, the next pick takes
+the oldest read, whatever row hits wait beside it. The oldest read can
+only leave the queue by being picked, so the run always counts passes
+over one read. The rule at the memory port follows from it: between two
+issues of the oldest waiting read, at most eight other data reads of the
+channel are issued.
+
+================================================ ============================
+event                                            pass count
+================================================ ============================
+a pick that passes the oldest read               counts one up
+a pick of the oldest read (forced or not)        cleared
+start of a pass, and the flush that ends an      cleared
+abort
+``core_rst_n``                                   cleared
+``strict_age`` set for the pass                  stays zero, since every pick
+                                                 takes the oldest
+================================================ ============================
+
+An abort does not clear the count by itself. The reads that were planned
+before it are still issued (Special cases, Abort), and they are issued
+under the same rule, so the count goes on until the flush.
+
+The pick stays one cycle of registered bits. The count is kept in four
+flops from the registered bypass event and a registered copy of the pick
+strobe, which together describe the pick of the cycle before. The limit
+is found from the count with that last pick already added to it, and is
+ORed with the ``strict_age`` flop into the force-oldest select. Picks in
+consecutive cycles therefore see the limit in time. The change takes five
+flops and the gates of a small counter beside the pick logic, where the
+larger spare group of the slice stands.
+
+For example, take a queue whose oldest read is a row miss in bank 2 with
+twelve row hits in banks 10 and 11 behind it. A0 issues the twelve hits
+first. B1 issues eight of them, then the read in bank 2, then the other
+four.
+
+Drop status
+~~~~~~~~~~~
+
+``IRQ_STATUS[2]`` (drop) is set by a window drop in any slice, and
+``IRQ_ENABLE[2]`` lets it raise ``reg_irq`` together with the done and
+error bits. Both reset to zero. In A0 both bits read zero and ignore
+writes, so software written for B1 runs on A0 without the interrupt.
+
+Each slice's ``drop`` pulse already reaches ``readout_ctrl``, which
+registers it beside the drop counters (the counter step flops). B1 holds
+the OR of the four pulses for two ``core_clk`` cycles in one flop, from
+the spine's drop flops and the step flops, as A0 does for the done and
+error events, so that exactly one ``cfg_clk`` edge samples each drop.
+``reg_block`` ORs it into the status bit. The bit is cleared by writing a
+one to it, and a drop sampled on the edge that performs such a write
+wins, so the bit stays set.
+
+===================================== ======================================
+case                                  outcome
+===================================== ======================================
+drop with ``IRQ_ENABLE[2]`` clear     the bit is set, ``reg_irq`` does not
+                                      rise for it
+enable written while the bit is set   ``reg_irq`` rises one ``cfg_clk``
+                                      cycle after the write is performed
+write of one to the bit on the edge   the bit stays set
+that samples a drop
+write of one after the last drop      the bit is cleared
+start of a pass                       the bit keeps its value
+``cfg_rst_n``                         the bit and its enable are cleared,
+                                      and a drop that reaches the register
+                                      block during the reset is lost
+``core_rst_n`` alone                  the bit keeps its value. A drop held
+                                      for the register block follows the
+                                      rule for held events (Resets, Each
+                                      reset alone and both together), and a
+                                      pass cut before its drop sets nothing
+===================================== ======================================
+
+Verification of B1
+~~~~~~~~~~~~~~~~~~
+
+The patches in ``eco/b1`` extend the reference model with the pick rule
+of a draining queue and the drop status, and the testbench with the pass
+limit in the order checks of every memory port and in the queue drain.
+``make -f Makefile -f eco/b1.mk b1`` copies ``rtl/``, ``model/``, ``tb/``
+and ``tests/cases/`` into ``build/b1``, applies the patches, writes the
+new case files and B1's design files there, and stops when a patch does
+not apply cleanly. Two runs are new:
+
+============ ================================================================
+run          what it covers
+============ ================================================================
+starvation   In every slice a filled queue holds a row miss behind twelve
+             row hits. It drains at full rate, one read at a time, and with
+             ``strict_age``. The miss must be passed exactly eight times
+             running in the first two passes, and never in the third. A
+             rehearsed order with nine passes in a row must be reported.
+drop_status  A pass with one drop, with the enable clear and set, a write
+             of one to the bit swept one ``cfg_clk`` cycle at a time across
+             the edge that sets it, a register reset across the drop, a
+             core reset with the bit set, and one that cuts a pass before
+             its drop.
+============ ================================================================
+
+The bench may hold twelve runs, so B1's design files keep A0's list:
+``backpressure`` ends with the starvation passes and ``drops`` with the
+drop status checks. ``make -f Makefile -f eco/b1.mk b1-new-runs`` runs
+both on B1's RTL, where they must pass, and on A0's, where they must
+fail.
