@@ -23,6 +23,22 @@ set ::eco_hold_margin 6
 # Sign-off read slew 3 to 6% above the final report
 set ::eco_slew_margin 10
 
+# The functional constraints hold scan_en at 0, and the timer then gives
+# its nets no slew. Sign-off reads slew on them all the same: the slice's
+# first layout at its new outline had 14 pins of the scan_en tree at
+# 338 ps at SS, over the 320 ps limit, where the ECO had seen none. Slew
+# is repaired and counted with scan_en free.
+proc eco_scan_free {script} {
+  set port [get_ports -quiet scan_en]
+  if {$port eq ""} {
+    return [uplevel 1 $script]
+  }
+  unset_case_analysis $port
+  set result [uplevel 1 $script]
+  set_case_analysis 0 $port
+  return $result
+}
+
 # Worst slack in ps of one kind at one corner
 proc eco_worst {delay scene} {
   set worst [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
@@ -42,8 +58,10 @@ proc eco_parasitics {} {
 }
 
 proc eco_status {label} {
+  set slew [eco_scan_free {sta::max_slew_violation_count}]
+  set capacitance [eco_scan_free {sta::max_capacitance_violation_count}]
   utl::info FLW 940 [format "ECO %s: worst hold %.1f ps at fast, worst setup %.1f ps at slow, %d slew and %d capacitance violations" \
-    $label [eco_worst min fast] [eco_worst max slow] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    $label [eco_worst min fast] [eco_worst max slow] $slew $capacitance]
 }
 
 # Drivers of nets with a pin over 90% of the slew limit (the libraries'
@@ -251,10 +269,10 @@ proc eco_round {round {kind swap}} {
     }
   } else {
     if {$round == 1} {
-      repair_design -slew_margin $::eco_slew_margin
+      eco_scan_free {repair_design -slew_margin $::eco_slew_margin}
       repair_timing -hold -hold_margin $::eco_hold_margin -max_buffer_percent 40
     }
-    eco_strong_drivers
+    eco_scan_free eco_strong_drivers
   }
 
   set locked {}
@@ -315,7 +333,7 @@ proc eco_round {round {kind swap}} {
 # to 12, 14 and 13 in three rounds, since the buffers that repair adds are
 # routed round the same crowded part of the channel.
 proc eco_misses {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  return [eco_scan_free {expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}}]
 }
 
 
