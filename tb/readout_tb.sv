@@ -1508,6 +1508,63 @@ module readout_tb;
     run_pass(1);
   endtask
 
+  // The last pass of the drops case discards 2^16 + 64 descriptors in a
+  // slice, so that the malformed and error counters carry into their high
+  // halves. ERROR_COUNT_2 is read over and over while it crosses 2^16. A
+  // read gives the count of one core cycle, so each value must lie between
+  // the read before it and the error beats taken so far.
+  int unsigned descriptor_errors [4];
+
+  always @(posedge core_clk)
+    for (int c = 0; c < 4; c++)
+      if (mem_rvalid[c] && mem_rready[c] && mem_rid[c] == 5'd16 && mem_rresp[c] != RESP_OKAY)
+        descriptor_errors[c]++;
+
+  function automatic bit count_read_wrong(logic [31:0] count, logic [31:0] previous, int unsigned taken);
+    return count < previous || count > taken;
+  endfunction
+
+  task automatic test_drops();
+    logic [31:0] count;
+    logic [31:0] previous;
+    int below;
+    int above;
+    int pass;
+    moderate_traffic();
+    for (pass = 0; pass < pass_count() - 1; pass++)
+      run_pass(pass);
+
+    // A high half late or early by one event must fail the check
+    if (!count_read_wrong(32'h0000_0001, 32'h0000_FFFE, 32'h1_0002)
+        || !count_read_wrong(32'h0001_FFFF, 32'h0000_FFFE, 32'h1_0000))
+      fail("the counter read check passed a read with a wrong high half");
+
+    set_memory(100, 0, 1, 0, 0, 0, 0);
+    set_stream(0, 1, 0, 1);
+    configure(pass);
+    descriptor_errors = '{default: 0};
+    start(pass);
+    while (descriptor_errors[2] < 32'hFF00)
+      @(posedge core_clk);
+    previous = 0;
+    below = 0;
+    above = 0;
+    do begin
+      reg_read(error_register(2), count);
+      if (count_read_wrong(count, previous, descriptor_errors[2]))
+        fail($sformatf("ERROR_COUNT_2 read %h after %h, with %h error beats taken", count, previous,
+                       descriptor_errors[2]));
+      below += int'(count[31:16] == 16'h0);
+      above += int'(count[31:16] == 16'h1);
+      previous = count;
+    end while (count < 32'h1_0030);
+    if (below == 0 || above == 0)
+      fail($sformatf("ERROR_COUNT_2 was read %0d times below 2^16 and %0d times above", below, above));
+    $display("ERROR_COUNT_2 read %0d times below 2^16 and %0d times above, last %h", below, above, count);
+    wait_end(200000);
+    check_results(pass);
+  endtask
+
   task automatic test_timestamps();
     moderate_traffic();
     reg_write(REG_IRQ_ENABLE, 32'h1);
@@ -1540,7 +1597,7 @@ module readout_tb;
       "workload":     begin cycle_limit = 120000; test_workload(); end
       "large":        begin cycle_limit = 120000; test_large(); end
       "single":       begin cycle_limit = 100000; test_single(); end
-      "drops":        begin cycle_limit = 100000; moderate_traffic(); test_each_pass(); end
+      "drops":        begin cycle_limit = 200000; test_drops(); end
       "malformed":    begin cycle_limit = 100000; moderate_traffic(); test_each_pass(); end
       "errors":       begin cycle_limit = 100000; test_errors(); end
       "backpressure": begin cycle_limit = 300000; test_backpressure(); end

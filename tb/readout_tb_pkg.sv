@@ -181,7 +181,13 @@ package readout_tb_pkg;
   endfunction
 
   function automatic int index_offset(int pass, int channel);
-    return int'(pass_field(pass, 3, channel));
+    return int'(pass_field(pass, 3, channel) & 32'hFFFF);
+  endfunction
+
+  // Descriptors that the case file holds for a channel, or zero when it
+  // holds the whole index. Past them the last one repeats, response included.
+  function automatic int index_stored(int pass, int channel);
+    return int'(pass_field(pass, 3, channel) >> 16);
   endfunction
 
   function automatic logic [31:0] expected_drop(int pass, int channel);
@@ -241,7 +247,16 @@ package readout_tb_pkg;
     return address >= index_start(pass, channel) && {1'b0, address} < index_end(pass, channel);
   endfunction
 
+  function automatic logic [31:0] stored_address(int pass, int channel, logic [31:0] address);
+    int stored;
+    stored = index_stored(pass, channel);
+    if (stored == 0 || !in_index(pass, channel, address) || address - index_start(pass, channel) < 32'(16 * stored))
+      return address;
+    return index_start(pass, channel) + 32'(16 * (stored - 1));
+  endfunction
+
   function automatic logic [127:0] memory_beat(int pass, int channel, logic [31:0] address);
+    address = stored_address(pass, channel, address);
     if (in_index(pass, channel, address))
       return case_words[index_offset(pass, channel) + int'((address - index_start(pass, channel)) >> 4)];
     return fill_beat(channel, address);
@@ -262,7 +277,7 @@ package readout_tb_pkg;
       return 0;
     if (pass != error_table_pass)
       load_error_table(pass);
-    return error_table.exists({2'(channel), address});
+    return error_table.exists({2'(channel), stored_address(pass, channel, address)});
   endfunction
 
 endpackage

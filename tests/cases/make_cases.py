@@ -19,6 +19,7 @@ MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
 GOLDEN = 0x9E3779B97F4A7C15
 INDEX_AREA = 0xF000_0000
+CARRY_INDEX = 0xC000_0000
 DATA_LIMIT = 0x8000_0000
 FULL_TS = 1 << 20
 
@@ -65,12 +66,18 @@ class Case:
         self.index_slot = 0
 
     def add_pass(self, indexes, single=False, channel=0, strict_age=False, error_beats=(),
-                 base_low_bits=0, index_bases=None):
+                 base_low_bits=0, index_bases=None, repeat_to=None):
         """indexes maps a channel to its list of descriptor words, and index_bases
-        may place each channel's index elsewhere. Returns the pass number."""
+        may place each channel's index elsewhere. repeat_to maps a channel to a
+        longer index, whose entries past the listed ones repeat the last, error
+        response included; the case file holds only the listed ones. Returns
+        the pass number."""
         bases = [0] * model.CHANNELS
         counts = [0] * model.CHANNELS
+        stored = [0] * model.CHANNELS
         words = [[] for _ in range(model.CHANNELS)]
+        errors = set(error_beats)
+        model_errors = set(errors)
         for c in range(model.CHANNELS):
             entries = indexes.get(c, [])
             base = INDEX_AREA + self.index_slot * 0x10000
@@ -83,10 +90,17 @@ class Case:
             bases[c] = base | base_low_bits
             counts[c] = len(entries)
             words[c] = list(entries)
-        errors = frozenset(error_beats)
+            if repeat_to and c in repeat_to:
+                last = base + 16 * (len(entries) - 1)
+                for k in range(len(entries), repeat_to[c]):
+                    self.memories[c].beats[base + 16 * k] = bytearray(entries[-1].to_bytes(16, "little"))
+                    if (c, last) in errors:
+                        model_errors.add((c, base + 16 * k))
+                stored[c] = len(entries)
+                counts[c] = repeat_to[c]
         result = model.run_pass(self.memories, bases, counts, single=single, channel=channel,
-                                error_beats=errors)
-        self.passes.append(dict(bases=bases, counts=counts, words=words, single=single,
+                                error_beats=frozenset(model_errors))
+        self.passes.append(dict(bases=bases, counts=counts, stored=stored, words=words, single=single,
                                 channel=channel, strict_age=strict_age, errors=sorted(errors),
                                 result=result, records=records_of(result)))
         return len(self.passes) - 1
@@ -152,7 +166,8 @@ def records_of(result):
 def pass_block(entry, offset):
     """One pass in 128-bit words, 32-bit fields per channel where four are given:
     0 CONTROL fields, segments, beats and error beats; 1 index bases; 2 index
-    counts; 3 word offsets of the index contents; 4 drops; 5 malformed; 6 read
+    counts; 3 word offsets of the index contents, with the number of entries
+    held in bits 31:16 where the last one repeats; 4 drops; 5 malformed; 6 read
     errors; 7 pass segments, pass bytes (48 bits from bit 32), status error
     (bit 96) and last error (bit 97); 8 offsets of the records and of the
     error beats. Then two words for each segment in stream order (header and
@@ -169,7 +184,7 @@ def pass_block(entry, offset):
     index_offsets = []
     cursor = error_offset + len(entry["errors"])
     for c in range(model.CHANNELS):
-        index_offsets.append(cursor)
+        index_offsets.append(cursor | entry["stored"][c] << 16)
         cursor += len(entry["words"][c])
     block = [
         control | len(entry["records"]) << 32 | len(result.beats) << 64 | len(entry["errors"]) << 96,
@@ -358,6 +373,26 @@ def drops(rng):
     result = case.passes[number]["result"]
     assert result.drop[0] == 20 and result.drop[1] > 0 and result.drop[3] > 0 and result.drop[2] == 0, result.drop
     case.add_pass(round_robin(rng, layout, 24, uniform(64, 1024)))
+
+    # Counters at and past 2^16. Every descriptor of the pass is discarded:
+    # channels 0 and 2 repeat a beat in error, channel 1 one that names
+    # another channel and channel 3 one whose length is not a multiple of 8.
+    # Channel 0 stops exactly at the carry and channel 1 one short of it, so
+    # a carry one event late or early shows in their counts. A slice takes a
+    # dropped descriptor in about four cycles, against one and a half for a
+    # discarded one, so no drop counter is carried here.
+    counts = {0: 1 << 16, 1: (1 << 16) - 1, 2: (1 << 16) + 64, 3: (1 << 16) + 1}
+    indexes = {0: [descriptor(30_000, layout.place(0, 64), 64, 0)],
+               1: [descriptor(30_000, layout.place(1, 64), 64, 2)],
+               2: [descriptor(30_000, layout.place(2, 64), 64, 2)],
+               3: [descriptor(30_000, layout.place(3, 64), 68, 3)]}
+    bases = [CARRY_INDEX + 0x0200_0000 * c for c in range(model.CHANNELS)]
+    number = case.add_pass(indexes, error_beats=[(0, bases[0]), (2, bases[2])], index_bases=bases,
+                           repeat_to=counts)
+    result = case.passes[number]["result"]
+    assert result.malformed == [counts[c] for c in range(model.CHANNELS)], result.malformed
+    assert result.errors == [counts[0], 0, counts[2], 0], result.errors
+    assert result.pass_segments == 0 and result.drop == [0] * 4, result
     return case
 
 
