@@ -7,6 +7,8 @@ include tools/flow.mk
 -include tools/timing.mk
 -include tools/xcheck.mk
 -include tools/scan.mk
+include eco/xor.mk
+include eco/b1.mk
 
 help:
 	@echo "make targets:"
@@ -31,12 +33,17 @@ ci-model:
 # Sign-off's function checks at each level. The top's run also draws the
 # mutants, which cover the RTL of every level.
 ci_checks_readout_top = lock,design,bench,mutants
-ci_checks_bank_slice = lock,design,bench
-ci_checks_formatter = lock,design,bench
+ci_checks_bank_slice = lock,design,bench,coverage
+ci_checks_formatter = lock,design,bench,coverage
 
-# Eight jobs took the top's mutant draw from 13 to 9 minutes
+# Eight jobs took the top's mutant draw from 13 to 9 minutes. The
+# partitions' runs take four, so that both fit beside it.
+ci_jobs_readout_top = 8
+ci_jobs_bank_slice = 4
+ci_jobs_formatter = 4
+
 ci-bench-%:
-	signoff run signoff/$*.toml --only $(ci_checks_$*) -j 8 --out build/signoff/ci-$*
+	signoff run signoff/$*.toml --only $(ci_checks_$*) -j $(ci_jobs_$*) --out build/signoff/ci-$*
 
 ci:
 	python3 scripts/ci.py

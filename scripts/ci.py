@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Runs the steps of CI (default) or of the whole sign-off (argument 'signoff')
-in order and prints one result line each."""
+and prints one result line each."""
 
+import os
 import pathlib
+import signal
 import subprocess
 import sys
 import time
@@ -10,34 +12,44 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 LEVELS = ["bank_slice", "formatter", "readout_top"]
 
-# Each step is a make target with a time limit in seconds. A step named in
-# tests/misses is a listed miss: its failure is reported, not counted.
+# Each step is a make target with a time limit in seconds, the cores that
+# its tools are set to use and the steps that must end before it starts. A
+# step named in tests/misses is a listed miss: its failure is reported, not
+# counted.
+#
+# Steps run side by side within the cores that CI is given, the top's
+# mutant draw first, since it takes longest. The bank slice's steps up to
+# routing run one at a time, because each make call rewrites the content
+# hashes of the placement stages that all of them share. The equivalence
+# proof and the checks of the placed slice therefore follow routing, and
+# run beside the checks of the routed slice.
+SLICE_ROUTED = ["route_bank_slice"]
 CI_STEPS = [
-    ("model", "ci-model", 300),
-    ("function_readout_top", "ci-bench-readout_top", 3600),
-    ("function_bank_slice", "ci-bench-bank_slice", 1800),
-    ("function_formatter", "ci-bench-formatter", 1800),
-    ("place_bank_slice", "ci-place", 2400),
-    ("equivalence_bank_slice", "ci-equivalence", 1800),
-    ("floorplan_bank_slice", "ci-floorplan", 600),
-    ("early_bank_slice", "ci-early-bank_slice", 1200),
-    ("early_formatter", "ci-early-formatter", 1200),
-    ("early_readout_top", "ci-early-readout_top", 1800),
-    ("route_bank_slice", "final-bank_slice", 3600),
-    ("scan_bank_slice", "scan-bank_slice", 1800),
-    ("scan_selftest", "scan-selftest", 1800),
-    ("xcheck_rtl_readout_top", "xcheck-rtl-readout_top", 900),
-    ("xcheck_gate_bank_slice", "xcheck-gate-bank_slice", 900),
-    ("xcheck_selftest", "xcheck-selftest", 900),
-    ("layout_bank_slice", "layout-report-bank_slice", 600),
-    ("layout_selftest", "layout-selftest", 300),
-    ("clocks_selftest", "clock-selftest", 900),
+    ("function_readout_top", "ci-bench-readout_top", 3600, 8, []),
+    ("function_bank_slice", "ci-bench-bank_slice", 1800, 4, []),
+    ("function_formatter", "ci-bench-formatter", 1800, 4, []),
+    ("place_bank_slice", "ci-place", 2400, 4, []),
+    ("route_bank_slice", "final-bank_slice", 3600, 4, ["place_bank_slice"]),
+    ("equivalence_bank_slice", "ci-equivalence", 1800, 4, SLICE_ROUTED),
+    ("floorplan_bank_slice", "ci-floorplan", 600, 4, ["equivalence_bank_slice"]),
+    ("early_bank_slice", "ci-early-bank_slice", 1200, 4, ["floorplan_bank_slice"]),
+    ("scan_bank_slice", "scan-bank_slice", 1800, 4, SLICE_ROUTED),
+    ("scan_selftest", "scan-selftest", 1800, 4, SLICE_ROUTED),
+    ("xcheck_gate_bank_slice", "xcheck-gate-bank_slice", 900, 2, SLICE_ROUTED),
+    ("xcheck_selftest", "xcheck-selftest", 900, 2, SLICE_ROUTED),
+    ("layout_bank_slice", "layout-report-bank_slice", 600, 1, SLICE_ROUTED),
+    ("early_formatter", "ci-early-formatter", 1200, 4, []),
+    ("early_readout_top", "ci-early-readout_top", 1800, 4, []),
+    ("xcheck_rtl_readout_top", "xcheck-rtl-readout_top", 900, 2, []),
+    ("clocks_selftest", "clock-selftest", 900, 4, []),
+    ("layout_selftest", "layout-selftest", 300, 1, []),
+    ("model", "ci-model", 300, 1, []),
 ]
 
 # The whole sign-off: every level to GDS and its hand-off views, sign-off's
 # run at each level, the partitions first, then the project's own checks on
-# the finished levels
-SIGNOFF_STEPS = (
+# the finished levels, one step at a time
+SIGNOFF_TARGETS = (
     [(f"final_{level}", f"final-{level}", 10800) for level in LEVELS]
     + [("views", "views", 1800)]
     + [(f"signoff_{level}", f"signoff-{level}", 14400) for level in LEVELS]
@@ -48,6 +60,8 @@ SIGNOFF_STEPS = (
     + [(f"clocks_{level}", f"clock-report-{level}", 1800) for level in LEVELS]
     + [("flat_timing", "flat-timing", 3600)]
 )
+SIGNOFF_STEPS = [(name, target, limit, 0, [SIGNOFF_TARGETS[k - 1][0]] if k else [])
+                 for k, (name, target, limit) in enumerate(SIGNOFF_TARGETS)]
 
 
 def known_misses():
@@ -67,32 +81,76 @@ def main():
     logs = ROOT / "build" / suite
     logs.mkdir(parents=True, exist_ok=True)
     misses = known_misses()
-    passed = failed = missed = 0
-    for name, target, limit in steps:
-        log = logs / f"{name}.log"
-        start = time.time()
-        try:
-            with log.open("w") as out:
-                code = subprocess.run(["make", "--no-print-directory", target], cwd=ROOT, stdout=out,
-                                      stderr=subprocess.STDOUT, timeout=limit).returncode
-        except subprocess.TimeoutExpired:
-            code = "time-out"
-        seconds = time.time() - start
-        tail = log.read_text(errors="replace").strip().splitlines()[-1:] if log.exists() else []
-        if code == 0:
-            passed += 1
-            print(f"PASS {name} ({seconds:.0f} s)")
-        elif name in misses:
-            missed += 1
-            print(f"MISS {name} ({seconds:.0f} s), listed open: {misses[name]}")
-        else:
-            failed += 1
-            print(f"FAIL {name} ({seconds:.0f} s, exit {code}): {' '.join(tail)[:200]}")
-            print(f"  log: {log.relative_to(ROOT)}")
-        sys.stdout.flush()
-    print(f"{missed} listed misses, each with its reason in tests/misses")
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    cores = int(os.environ.get("CI_CORES", len(os.sched_getaffinity(0))))
+    names = [step[0] for step in steps]
+    for name, _, _, _, after in steps:
+        assert all(names.index(other) < names.index(name) for other in after), name
+
+    # A step starts, in the order of the list, once the steps that it waits
+    # for have ended and its cores are free. A step that asks for more cores
+    # than CI has runs alone. CI_CORES overrides the count of cores, which is
+    # otherwise the CPUs that this process may run on.
+    waiting = list(steps)
+    unfinished = set(names)
+    running = {}
+    counts = {"passed": 0, "failed": 0, "missed": 0}
+    begin = time.time()
+    try:
+        while waiting or running:
+            busy = sum(entry["step"][3] for entry in running.values())
+            for step in list(waiting):
+                name, target, limit, need, after = step
+                if unfinished & set(after):
+                    continue
+                if running and busy + need > cores:
+                    continue
+                out = (logs / f"{name}.log").open("w")
+                process = subprocess.Popen(["make", "--no-print-directory", target], cwd=ROOT, stdout=out,
+                                           stderr=subprocess.STDOUT, start_new_session=True)
+                running[process.pid] = dict(step=step, process=process, out=out, start=time.time())
+                waiting.remove(step)
+                busy += need
+            time.sleep(1)
+            for pid, entry in list(running.items()):
+                seconds = time.time() - entry["start"]
+                done, status, usage = os.wait4(pid, os.WNOHANG)
+                if not done and seconds > entry["step"][2]:
+                    os.killpg(pid, signal.SIGKILL)
+                    done, status, usage = os.wait4(pid, 0)
+                    status = None
+                if not done:
+                    continue
+                entry["out"].close()
+                del running[pid]
+                unfinished.discard(entry["step"][0])
+                code = "time-out" if status is None else os.waitstatus_to_exitcode(status)
+                report(entry["step"][0], code, seconds, usage.ru_utime + usage.ru_stime, logs, misses, counts)
+    finally:
+        for pid in running:
+            try:
+                os.killpg(pid, signal.SIGKILL)
+            except ProcessLookupError:
+                pass
+    print(f"{counts['missed']} listed misses, each with its reason in tests/misses")
+    print(f"{counts['passed']} passed, {counts['failed']} failed in {(time.time() - begin) / 60:.1f} minutes")
+    return 1 if counts["failed"] else 0
+
+
+def report(name, code, seconds, cpu_seconds, logs, misses, counts):
+    log = logs / f"{name}.log"
+    tail = log.read_text(errors="replace").strip().splitlines()[-1:] if log.exists() else []
+    times = f"{seconds:.0f} s, {cpu_seconds / max(seconds, 1):.1f} cores"
+    if code == 0:
+        counts["passed"] += 1
+        print(f"PASS {name} ({times})")
+    elif name in misses:
+        counts["missed"] += 1
+        print(f"MISS {name} ({times}), listed open: {misses[name]}")
+    else:
+        counts["failed"] += 1
+        print(f"FAIL {name} ({times}, exit {code}): {' '.join(tail)[:200]}")
+        print(f"  log: {log.relative_to(ROOT)}")
+    sys.stdout.flush()
 
 
 if __name__ == "__main__":
