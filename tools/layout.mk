@@ -173,9 +173,14 @@ ROUTE_CTS_LIMITS := -max_skew 30 -max_slew 45
 ROUTE_CTS_FILES := flow/route.mk flow/cts.tcl flow/post_cts.tcl flow/report_route.tcl
 ROUTE_GRT_FILES := flow/route.mk flow/route.tcl
 ROUTE_DRT_FILES := flow/route.mk flow/eco_procs.tcl flow/route_eco.tcl
-ROUTE_FINAL_FILES := flow/route.mk flow/finish.tcl
+ROUTE_FINAL_FILES := flow/route.mk flow/finish.tcl scripts/gds_stamp.py
 
 .PHONY: $(addprefix route-,$(LAYOUT_LEVELS)) $(addprefix final-,$(LAYOUT_LEVELS))
+
+# The merge writes the time into the GDS, so the same layout gave a new
+# file each run and the levels that read it ran again. The final GDS is
+# written once more without dates, and read back and compared.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # $(call route_flow,LEVEL,TARGETS,LOG): the stock flow's own targets on
 # the level's route folder, one after the other: under make -j they ran
@@ -233,7 +238,8 @@ build/$(1)/final/final.def: build/$(1)/route/final.sha256
 	$(call route_flow,$(1),do-finish do-gds,final)
 	@mkdir -p $$(@D)
 	@cp $$($(1)_ROUTE_RESULTS)/6_final.def $$(@D)/final.def
-	@cp $$($(1)_ROUTE_RESULTS)/6_final.gds $$(@D)/final.gds
+	@$$(GDS_PYTHON) scripts/gds_stamp.py $$($(1)_ROUTE_RESULTS)/6_final.gds $$(@D)/final.gds \
+	  > build/$(1)/route/stamp.log 2>&1 || { cat build/$(1)/route/stamp.log; exit 1; }
 	@cp $$($(1)_ROUTE_RESULTS)/6_final.v $$(@D)/final.v
 	@cp $$($(1)_ROUTE_RESULTS)/6_final.odb $$(@D)/final.odb
 	@cp $$($(1)_ROUTE_RESULTS)/6_final.spef $$(@D)/final.spef
