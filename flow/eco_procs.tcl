@@ -242,6 +242,51 @@ proc eco_trim_hold {} {
   return $removed
 }
 
+# Clock pins far from their leaf buffer
+# The tree builder can hang a flop on a leaf some way off: one of the
+# formatter's flops stood 57 um from its BUFx12 leaf buffer, and sign-off
+# read 93.6 ps at its clock pin at TT, over the 60 ps that the kit allows.
+# The pins of a leaf net over ECO_CLOCK_SLEW ps at SS get a buffer of the
+# tree's own kind amid them, ahead of hold repair.
+set ::eco_clock_slew 70
+set ::eco_clock_buffer BUFx4_ASAP7_75t_L
+
+proc eco_clock_slew_pins {} {
+  set limit [sta::time_sta_ui [expr {$::eco_clock_slew * 1e-12}]]
+  set block [ord::get_db_block]
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend groups [[$iterm getNet] getName] $pin
+  }
+  set count 0
+  dict for {net pins} $groups {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {$x / [llength $pins] / $dbu}]
+    set y [expr {$y / [llength $pins] / $dbu}]
+    set name eco_clock_slew_$count
+    insert_buffer -buffer_cell $::eco_clock_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_out
+    # The buffer's names may come back with a number appended, so its net
+    # is found from the pins that it now drives
+    set output [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    $output setSigType CLOCK
+    utl::info FLW 948 [format "ECO: a buffer on %s ahead of %d clock pins of %s" [$output getName] [llength $pins] $net]
+    incr count
+  }
+  return $count
+}
+
 # Round 1 repairs slew and hold and swaps weak drivers; later rounds only
 # swap the drivers of nets still over the limit after routing, and the
 # last one buffers partition pins
@@ -252,7 +297,12 @@ proc eco_round {round {kind swap}} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
-  if {$kind eq "clock"} {
+  if {$kind eq "clock_slew"} {
+    if {[eco_clock_slew_pins] == 0} {
+      global_route -end_incremental
+      return
+    }
+  } elseif {$kind eq "clock"} {
     if {[eco_clock_lift] == 0} {
       global_route -end_incremental
       return
@@ -339,6 +389,7 @@ proc eco_misses {} {
 
 # Every level's rounds after its own
 proc eco_sequence {} {
+  eco_round clock_slew clock_slew
   eco_round 1
   eco_round 2 trim
   set over [eco_misses]
