@@ -2,33 +2,33 @@ name,figure,value
 bank_slice,bench_large_segment_utilization_pct,52.38
 bank_slice,bench_single_channel_utilization_pct,49.22
 bank_slice,bench_stream_utilization_pct,99.87
-bank_slice,cell_area_um2,4312.08
-bank_slice,core_area_um2,14693.1
-bank_slice,die_area_um2,15065.8
+bank_slice,cell_area_um2,4229.72
+bank_slice,core_area_um2,15823.4
+bank_slice,die_area_um2,16210
 bank_slice,excepted_endpoints,0
 bank_slice,exceptions,2
-bank_slice,hold_slack_ns,0.009791
+bank_slice,hold_slack_ns,0.009211
 bank_slice,period_ns,1.06667
-bank_slice,power_mw,24.7606
-bank_slice,setup_slack_ns,0.068015
+bank_slice,power_mw,24.7037
+bank_slice,setup_slack_ns,0.045653
 bank_slice,synth_cells,19573
-bank_slice,timed_endpoints,28834
-bank_slice,wire_length_um,204103
+bank_slice,timed_endpoints,28830
+bank_slice,wire_length_um,208565
 formatter,bench_large_segment_utilization_pct,52.38
 formatter,bench_single_channel_utilization_pct,49.22
 formatter,bench_stream_utilization_pct,99.87
-formatter,cell_area_um2,2205.78
-formatter,core_area_um2,10265.6
-formatter,die_area_um2,10774.5
+formatter,cell_area_um2,2195
+formatter,core_area_um2,9447.55
+formatter,die_area_um2,9920.23
 formatter,excepted_endpoints,0
 formatter,exceptions,2
-formatter,hold_slack_ns,0.008059
+formatter,hold_slack_ns,0.009038
 formatter,period_ns,1.06667
-formatter,power_mw,21.0667
-formatter,setup_slack_ns,0.107722
+formatter,power_mw,20.9188
+formatter,setup_slack_ns,0.096836
 formatter,synth_cells,10977
-formatter,timed_endpoints,14004
-formatter,wire_length_um,192068
+formatter,timed_endpoints,13996
+formatter,wire_length_um,182955
 readout_top,bench_large_segment_utilization_pct,52.38
 readout_top,bench_single_channel_utilization_pct,49.22
 readout_top,bench_stream_utilization_pct,99.87
