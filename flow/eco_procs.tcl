@@ -4,10 +4,12 @@
 # repairs, legalises the new and resized cells with the others locked,
 # routes again only the nets of new, resized or moved cells, and extracts
 # again. The first round repairs slew and hold, the second takes out hold
-# buffers that paths near the setup limit no longer need, the next two
+# buffers that paths near the setup limit no longer need, up to four more
 # give stronger drivers to the nets still over the slew limit while that
 # lowers the count of pins over their limits, and the last buffers
-# partition pins still over it.
+# partition pins still over it. With two such rounds, the top at its new
+# outline kept three pins over the limit (474 ps at SS at the end of a
+# 75 um wire from a BUFx2), since each round's routing moves other nets.
 #
 # Hold was repaired on the global routes before, with 10 ps of margin in
 # the partitions and 18 ps at the top, since hold there moved by up to
@@ -393,7 +395,7 @@ proc eco_sequence {} {
   eco_round 1
   eco_round 2 trim
   set over [eco_misses]
-  foreach round {3 4} {
+  foreach round {3 4 5 6} {
     if {$over == 0} {
       break
     }
@@ -407,6 +409,6 @@ proc eco_sequence {} {
 
   # Partition pins over the limit
   if {[eco_misses] > 0} {
-    eco_round 5 pins
+    eco_round 7 pins
   }
 }
