@@ -53,3 +53,25 @@ reason = "a read is at most 32 beats, so these bits of the 8-bit AXI length are 
 what = "unread_input"
 names = ["reg_awaddr[0]", "reg_awaddr[1]", "reg_araddr[0]", "reg_araddr[1]"]
 reason = "registers are 32-bit words and the low two address bits are ignored"
+
+# B1 is a metal-only change of the A0 layout: every cell and block of A0
+# stays where it is, fill included, and only the signal wires and vias
+# from M1 to M7 differ. The layers named here are held as they were, the
+# power grid's above the top's signal routing.
+[frozen]
+start = "build/b1/readout_top/start.def"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the B1 stepping changes metal and vias only, so that A0's masks below M1 serve it"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
