@@ -9,6 +9,7 @@ include tools/flow.mk
 -include tools/scan.mk
 include eco/xor.mk
 include eco/b1.mk
+-include tools/b1.mk
 
 help:
 	@echo "make targets:"
