@@ -57,3 +57,11 @@ b1-new-runs: $(b1_dir)/sim/b1/readout_tb $(b1_dir)/sim/a0/readout_tb
 	        fi; \
 	    done; \
 	done
+
+# The four-state reset check on B1's netlists: the top links the B1 slice
+help_lines += "b1-xcheck-gate-LEVEL  the reset check on B1's final netlist of LEVEL (bank_slice, readout_top)"
+.PHONY: b1-xcheck-gate-bank_slice b1-xcheck-gate-readout_top
+b1-xcheck-gate-bank_slice b1-xcheck-gate-readout_top: b1-xcheck-gate-%:
+	$(MAKE) --no-print-directory xcheck-gate-$* XCHECK_OUT=$(b1_dir)/xcheck \
+	  XCHECK_NETLIST_bank_slice=$(b1_dir)/bank_slice/final/final.v \
+	  XCHECK_NETLIST_readout_top=$(b1_dir)/readout_top/final/final.v

@@ -11,6 +11,7 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 LEVELS = ["bank_slice", "formatter", "readout_top"]
+B1_LEVELS = ["bank_slice", "readout_top"]
 
 # Each step is a make target with a time limit in seconds, the cores that
 # its tools are set to use and the steps that must end before it starts. A
@@ -59,6 +60,19 @@ SIGNOFF_TARGETS = (
     + [(f"layout_{level}", f"layout-report-{level}", 900) for level in LEVELS]
     + [(f"clocks_{level}", f"clock-report-{level}", 1800) for level in LEVELS]
     + [("flat_timing", "flat-timing", 3600)]
+    # The B1 stepping: its sources, the ECO on A0's routed slice and top
+    # (the formatter's A0 layout serves both), its sign-off, the project's
+    # checks on its netlists and the XOR of each B1 GDS against A0's
+    + [("b1_sources", "b1", 900), ("b1_new_runs", "b1-new-runs", 1800)]
+    + [("b1_bank_slice", "b1-bank_slice", 3600), ("b1_views", "b1-views", 1800),
+       ("b1_readout_top", "b1-readout_top", 7200), ("b1_views_readout_top", "b1-views-readout_top", 1800)]
+    + [(f"signoff_{level}_b1", f"signoff-{level}_b1", 14400) for level in B1_LEVELS]
+    + [(f"b1_eqcheck_{level}", f"b1-eqcheck-{level}", 3600) for level in B1_LEVELS]
+    + [(f"b1_scan_{level}", f"b1-scan-{level}", 3600) for level in B1_LEVELS]
+    + [(f"b1_xcheck_gate_{level}", f"b1-xcheck-gate-{level}", 1800) for level in B1_LEVELS]
+    + [(f"b1_layout_{level}", f"b1-layout-report-{level}", 900) for level in B1_LEVELS]
+    + [(f"b1_timing_{level}", f"b1-timing-{level}", 3600) for level in B1_LEVELS]
+    + [(f"xor_{level}", f"xor-{level}", 3600) for level in B1_LEVELS]
 )
 SIGNOFF_STEPS = [(name, target, limit, 0, [SIGNOFF_TARGETS[k - 1][0]] if k else [])
                  for k, (name, target, limit) in enumerate(SIGNOFF_TARGETS)]
