@@ -14,6 +14,21 @@ bank_slice,setup_slack_ns,0.045653
 bank_slice,synth_cells,19573
 bank_slice,timed_endpoints,28830
 bank_slice,wire_length_um,208565
+bank_slice_b1,bench_large_segment_utilization_pct,52.38
+bank_slice_b1,bench_single_channel_utilization_pct,49.22
+bank_slice_b1,bench_stream_utilization_pct,99.87
+bank_slice_b1,cell_area_um2,4229.72
+bank_slice_b1,core_area_um2,15823.4
+bank_slice_b1,die_area_um2,16210
+bank_slice_b1,excepted_endpoints,0
+bank_slice_b1,exceptions,2
+bank_slice_b1,hold_slack_ns,0.008629
+bank_slice_b1,period_ns,1.06667
+bank_slice_b1,power_mw,24.7061
+bank_slice_b1,setup_slack_ns,0.045653
+bank_slice_b1,synth_cells,19471
+bank_slice_b1,timed_endpoints,28840
+bank_slice_b1,wire_length_um,209061
 formatter,bench_large_segment_utilization_pct,52.38
 formatter,bench_single_channel_utilization_pct,49.22
 formatter,bench_stream_utilization_pct,99.87
