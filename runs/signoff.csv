@@ -47,15 +47,15 @@ formatter,wire_length_um,182955
 readout_top,bench_large_segment_utilization_pct,52.38
 readout_top,bench_single_channel_utilization_pct,49.22
 readout_top,bench_stream_utilization_pct,99.87
-readout_top,cell_area_um2,3834.5
-readout_top,core_area_um2,101876
-readout_top,die_area_um2,102996
+readout_top,cell_area_um2,3826.48
+readout_top,core_area_um2,108735
+readout_top,die_area_um2,109910
 readout_top,excepted_endpoints,0
 readout_top,exceptions,4
-readout_top,hold_slack_ns,0.014361
+readout_top,hold_slack_ns,0.008183
 readout_top,period_ns,1.06667
-readout_top,power_mw,127.932
-readout_top,setup_slack_ns,0.039503
+readout_top,power_mw,127.926
+readout_top,setup_slack_ns,0.092704
 readout_top,synth_cells,14050
-readout_top,timed_endpoints,27078
-readout_top,wire_length_um,293694
+readout_top,timed_endpoints,27098
+readout_top,wire_length_um,313351
