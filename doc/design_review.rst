@@ -195,3 +195,73 @@ by their ``+test`` value (specification, Verification).
        released until the formatter takes an announcement, which may wait
        for the open read's lines. The specification now states the cut.
      - none yet: the bench does not check where reads are cut
+
+Layout review
+-------------
+
+A review of the layouts of runs 10 and 11 against the specification
+found the following. Each row names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 30 26
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - L1
+     - The outlines were sized from routed cell area, while the
+       specification sizes them from the starting utilization. Measured
+       on the database that enters global placement, the slice started
+       at 55.9% and the formatter at 49.8%, against 52% and 54%.
+     - The layout report measures the starting utilization there and
+       holds it to 51 to 53% and 53 to 55%. The slice is 91.8 um wide
+       (51.86%), the formatter 194.4 um (54.03%), the die 412.0 x
+       266.8 um.
+     - run 12; layout report (``start``), its cases at 9% and 93%
+   * - L2
+     - The top carried about 8,800 hold cells and each slice 2,318, most
+       of them put on scan hops by the margin of a repair on the global
+       routes.
+     - Hold is repaired once, on the extracted wires after detailed
+       routing, with 6 ps of margin. Hold cells fell from 19,123 to
+       13,472 over all instances. Port inputs keep their 45 to 55 ps
+       need, which the 0 ps minimum input delay from the early reference
+       clock sets.
+     - run 12; ``make hold-classes-LEVEL``
+   * - L3
+     - The top's registers stood 32 ps before the partitions' flops, so
+       its own port reference and flat timing's differed by as much.
+     - The ECO lifts the top's leaves on the routed wires to the
+       partitions' mean: 456.8 against 454.6 ps at SS.
+     - run 12; flat timing (setup +45.0 ps, was +7.7 ps)
+   * - L4
+     - Skew across the levels was 88.2 ps of the 100 ps allowed, with
+       the leaves lifted on global-route arrivals.
+     - The lift on the global routes stops 30 ps short, and the rest is
+       done on the extracted wires. The skew is 63.0 ps.
+     - run 12; clock report
+   * - L5
+     - Identical layouts gave GDS files with new hashes.
+     - The final GDS is written again without dates and compared with
+       the merge's. The M8 and M9 pitch question is listed in run 12
+       with what was ruled out.
+     - run 12; ``make gds-stamp-selftest``
+   * - L6
+     - The bump map followed the old die.
+     - The map is written from the top's placed DEF, a column of each
+       rail over the formatter's middle.
+     - run 12; sign-off ``ir`` at every level
+   * - L7
+     - No bench run reached the high halves of the 32-bit counters.
+     - The drops run carries the malformed and error counters across
+       2^16 and reads them while they cross. The drop, bypass and
+       segment counters and the byte count's upper half are still not
+       carried.
+     - drops; a late and an early carry made by hand fail it
+   * - L8
+     - ``make ci`` took 21 to 27 minutes.
+     - CI runs its steps side by side within the machine's cores.
+     - 31.1 to 18.5 minutes on one copy with the same checks, coverage
+       added

@@ -1,8 +1,7 @@
 Readout engine: integration notes
 =================================
 
-``readout_top`` is a hard block in ASAP7, 386 x 267 um in its present
-outline, that reads trigger segments from four LPDDR5X controllers and
+``readout_top`` is a hard block in ASAP7, 412.0 x 266.8 um, that reads trigger segments from four LPDDR5X controllers and
 sends them to the host DMA as one AXI4-Stream. It has four AXI4 read
 masters (``mem0_`` to ``mem3_``), one 256-bit AXI4-Stream master (``dma_``)
 and an AXI4-Lite register slave (``reg_``) with an interrupt. The ports and
@@ -33,7 +32,14 @@ block's constraints ``cfg_clk`` is a generated clock on its port with
 Inside the block the insertion delay is at most 595 ps to every flop and
 SRAM on ``core_clk`` (714 ps on ``cfg_clk``), and the skew is within
 100 ps. The controllers and the DMA must be balanced to the block's mean
-clock arrival, because the port budgets below count from it.
+clock arrival, because the port budgets below count from it. The block
+balances its own registers and its partitions' flops to one mean, so that
+the figure is the same whichever registers it is taken over: on
+``core_clk`` it is 433 ps at SS, 322 ps at TT and 258 ps at FF from the
+clock port (sign-off's port skew check, run 12), and the top's registers
+and the partitions' flops stand within 3 ps of each other at SS on the
+routed wires. Across all levels the arrivals span 444 to 507 ps at SS
+with the SDC's derates (63 ps of skew).
 
 Resets
 ------
@@ -213,14 +219,15 @@ The top's drop is judged with the bump map below, in the block's
 coordinates. Each bump is taken as a 16 um pad that feeds its rail's M9
 strap along 16 um. The chip's bump map must put a bump of each rail
 within a few microns of these places, in particular the columns over
-the formatter's middle (x = 197.4 um), where the formatter draws about
-30 mA on each rail.
+the formatter's middle (x = 208.27 um), where the formatter draws about
+30 mA on each rail. ``scripts/bump_sources.py`` writes the map from the
+top's placed DEF.
 
 ====== ====================== =================== ===========================
 rail   columns (x, um)        rows (y, um)        M9 straps of the rail
 ====== ====================== =================== ===========================
-VDD    40.54 to 360.54, 40 um 25 to 265, 40 um    20.54 + 20 k
-VSS    30.54 to 350.54, 40 um 5 to 245, 40 um     10.54 + 20 k
+VDD    40.54 to 400.54, 40 um 25 to 265, 40 um    20.54 + 20 k
+VSS    50.54 to 410.54, 40 um 5 to 245, 40 um     10.54 + 20 k
 ====== ====================== =================== ===========================
 
 A trial that fed each bump at a single point on its strap read 2.3% to
@@ -257,3 +264,14 @@ change as a patch. It is proved equivalent to the patched RTL and signed
 off again with the same limits, and a KLayout XOR against A0 must show no
 difference below M1. The pins and the LEF stay the same, while the netlist,
 Liberty and SPEF views are delivered again for B1.
+
+The B1 views lie beside A0's under ``build/b1``: ``build/b1/LEVEL/final``
+holds the GDS, DEF, netlist and SPEF of the slice and the top, and
+``build/b1/LEVEL/views`` their LEF and a Liberty view per corner
+(``make b1-views``, ``make b1-views-readout_top``). The formatter is the
+same in both steppings. The B1 slice takes its pass limit on 5 spare
+flops and 26 spare gates of the larger group beside the scheduler's pick.
+The B1 top takes ``drop_hold`` on a spare flop on ``core_clk`` and the two
+new interrupt bits on spare flops on ``cfg_clk`` about 47 um from the
+interrupt logic, since the larger group there was hung on ``core_clk``
+when A0 was built. The constraints and the bump map are A0's.

@@ -915,7 +915,7 @@ the rows, the formatter, the channel and the port bands need, which gives
 1.54:1. The die areas are 16,210 um2, 9,920 um2 and 109,911 um2 against
 the specification's windows of 15,500 to 16,800, 9,400 to 10,400 and
 104,000 to 116,000 um2. Routed, the slice and the formatter stand at
-54.1% and 56.6% (run 12).
+53.7% and 56.6% (run 12).
 
 Partitions and SRAMs
 ~~~~~~~~~~~~~~~~~~~~

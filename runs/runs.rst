@@ -20,3 +20,4 @@ the top, unless the row says otherwise.
    09, "top: scan end nets named apart, V6 cut pitch, channel pitch, clock leaves lifted on the global routes, hold and slew ECO with stronger drivers, denser M8 and M9", "GDS, whole sign-off of the top: SIGNOFF FAIL, 27 checks passed, slew (1 pin) and static drop (2.29%) fail", "top +73.6, flat +42.5", 0, "top +16.7 (all corners), flat +3.6 at FF", 0, "0 (router)", "28,346 in the top; 143,823 routed in all"
    10, "formatter centred on an M7 strap pair, ECO buffers partition pins and takes out hold buffers that paths near the setup limit no longer need, drop judged from the supply bumps, sharper bench", "GDS, whole sign-off of every level: SIGNOFF PASS", "top +39.5, flat +7.7", 0, "top +14.4 (all corners), flat +2.6 at FF", 0, "0 (router)", "27,999 in the top; 143,476 routed in all"
    11, "make signoff in one command from a clean checkout, at the run 10 commit and again with the bench that reaches the scheduler's slot 10, 11 and 14 picks", "GDS, whole sign-off of every level and the project's own checks: SIGNOFF PASS, 22 steps passed, about 160 minutes", "top +39.5, flat +7.7", 0, "top +14.4 (all corners), flat +2.6 at FF", 0, "0 (router)", "27,999 in the top; 143,476 routed in all (layouts of run 10)"
+   12, "outlines at the starting utilization (slice 91.8 um, formatter 194.4 um, die 412.0 x 266.8 um), hold repaired on the extracted wires, the top's leaves lifted on the routed wires, scan_en slew and far clock pins repaired in the ECO, GDS without dates", "GDS, whole sign-off of every level in the working build: slice and formatter SIGNOFF PASS, top SIGNOFF PASS (29 checks)", "slice +45.7, formatter +96.8, top +92.7, flat +45.0", 0, "slice +9.2, formatter +9.0, top +8.2, flat +8.2 at FF", 0, "0 (router)", "27,318 in the top; 137,168 routed in all, 13,472 of them hold cells"
