@@ -59,3 +59,18 @@ readout_top,setup_slack_ns,0.092704
 readout_top,synth_cells,14050
 readout_top,timed_endpoints,27098
 readout_top,wire_length_um,313351
+readout_top_b1,bench_large_segment_utilization_pct,52.38
+readout_top_b1,bench_single_channel_utilization_pct,49.22
+readout_top_b1,bench_stream_utilization_pct,99.87
+readout_top_b1,cell_area_um2,3826.48
+readout_top_b1,core_area_um2,108735
+readout_top_b1,die_area_um2,109910
+readout_top_b1,excepted_endpoints,0
+readout_top_b1,exceptions,4
+readout_top_b1,hold_slack_ns,0.008552
+readout_top_b1,period_ns,1.06667
+readout_top_b1,power_mw,127.94
+readout_top_b1,setup_slack_ns,0.089888
+readout_top_b1,synth_cells,13892
+readout_top_b1,timed_endpoints,27104
+readout_top_b1,wire_length_um,315021
