@@ -33,11 +33,13 @@ $(B1_DIR)/design.json $(B1_DIR)/designs/bank_slice.json:
 # runs: a B1 stage runs again when this content changes.
 b1_a0_files = build/$(1)/final/final.def build/$(1)/final/final.odb build/$(1)/final/final.v
 
+# Several B1 steps read this stamp side by side in make signoff, so each
+# writes its own copy and only a changed content replaces the file.
 $(B1_DIR)/%/a0.sha256: FORCE
 	@mkdir -p $(@D)
 	@for file in $(call b1_a0_files,$*); do test -f $$file || { echo "$$file is missing: A0's $* is not finished"; exit 1; }; done
-	@sha256sum $(call b1_a0_files,$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(call b1_a0_files,$*) > $@.$$$$.new; \
+	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # Synthesis of the patched RTL, as A0's, for equivalence and sign-off
 $(B1_DIR)/%/synth/synth.v: $$(call b1_design_file,$$*) tools/synth.tcl $(wildcard constraints/*.func.sdc)
@@ -244,6 +246,15 @@ $(addprefix b1-timing-,$(B1_LEVELS)): b1-timing-%: $(B1_DIR)/%/final/final.def
 	$(call b1_timing_session,$*,FF,func,hold)
 	$(call b1_timing_session,$*,FF,shift,hold)
 	@if [ -s $(B1_DIR)/timing/$*/failed ]; then echo "timing of B1's $* failed:" `cat $(B1_DIR)/timing/$*/failed`; exit 1; fi
+
+# The clock report on B1's netlists and parasitics, as sign-off's runs of
+# the B1 levels export them, into build/b1/clocks/LEVEL. The B1 top links
+# the B1 slices and A0's formatter.
+help_lines += "b1-clock-report-LEVEL  insertion delay, skew and clock slew of the B1 LEVEL into build/b1/clocks/LEVEL"
+.PHONY: $(addprefix b1-clock-report-,$(B1_LEVELS))
+$(addprefix b1-clock-report-,$(B1_LEVELS)): b1-clock-report-%:
+	@$(MAKE) --no-print-directory clock-report-$* TIMING_OUT=$(B1_DIR)/clocks \
+	  TIMING_SIGNOFF_bank_slice=build/signoff/bank_slice_b1 TIMING_SIGNOFF_readout_top=build/signoff/readout_top_b1
 
 # The layout report on the B1 DEFs, with A0's starting DEF, since the ECO
 # starts where A0 ended

@@ -5,6 +5,10 @@ TIMING_TOOL := /usr/local/bin/laypnr
 TIMING_RUN := $(TIMING_TOOL) -threads 4 -no_init -no_splash -exit
 TIMING_KIT := $(FLOW_HOME)/platforms/asap7
 TIMING_SIGNOFF ?= build/signoff
+# Where the reports go, and each level's sign-off folder, which the B1
+# stepping's clock report (tools/b1.mk) points at its own runs
+TIMING_OUT ?= build/timing
+$(foreach level,bank_slice formatter readout_top,$(eval TIMING_SIGNOFF_$(level) ?= $(TIMING_SIGNOFF)/$(level)))
 
 help_lines += "clock-report-LEVEL  insertion delay, skew and clock slew of the routed LEVEL into build/timing/LEVEL"
 help_lines += "flat-timing       setup and hold of the top with its partitions linked flat into build/timing/readout_top"
@@ -41,12 +45,12 @@ timing-libs: $(foreach corner,$(TIMING_CORNERS),$(call timing_seq_libs,$(corner)
 # Netlists and parasitics of each level, as sign-off exports them. The
 # top links its partitions from their own netlists, and reads each one's
 # parasitics under its instance.
-timing_spef = $(TIMING_SIGNOFF)/$(1)/parasitics/$(2).spef
+timing_spef = $(TIMING_SIGNOFF_$(1))/parasitics/$(2).spef
 TIMING_BLOCKS := u_bank0:bank_slice u_bank1:bank_slice u_bank2:bank_slice u_bank3:bank_slice u_formatter:formatter
 
-bank_slice_timing_netlists := $(TIMING_SIGNOFF)/bank_slice/layout/final.v
-formatter_timing_netlists := $(TIMING_SIGNOFF)/formatter/layout/final.v
-readout_top_timing_netlists := $(TIMING_SIGNOFF)/readout_top/layout/final.v \
+bank_slice_timing_netlists = $(TIMING_SIGNOFF_bank_slice)/layout/final.v
+formatter_timing_netlists = $(TIMING_SIGNOFF_formatter)/layout/final.v
+readout_top_timing_netlists = $(TIMING_SIGNOFF_readout_top)/layout/final.v \
   $(bank_slice_timing_netlists) $(formatter_timing_netlists)
 bank_slice_timing_spefs = $(call timing_spef,bank_slice,$(1))
 formatter_timing_spefs = $(call timing_spef,formatter,$(1))
@@ -61,10 +65,10 @@ define timing_session
 	@env TIMING_TOP=$(2) TIMING_CORNER=$(3) TIMING_MODE=$(4) TIMING_SDC=constraints/$(2).$(4).sdc \
 	  TIMING_LIBS="$(call timing_libs,$(3))" TIMING_LEFS="$(TIMING_LEFS)" \
 	  TIMING_NETLISTS="$($(2)_timing_netlists)" TIMING_SPEFS="$(call $(2)_timing_spefs,$(3))" \
-	  TIMING_REPORT=build/timing/$(2)/$(5).rpt $(6) \
-	  $(TIMING_RUN) $(1) > build/timing/$(2)/$(5).log 2>&1 || echo "$(5)" >> build/timing/$(2)/failed
-	@awk '/^Startpoint:/ { skip = 1 } !skip { print } /slack \(/ { skip = 0 }' build/timing/$(2)/$(5).rpt 2>/dev/null \
-	  || tail -5 build/timing/$(2)/$(5).log
+	  TIMING_REPORT=$(TIMING_OUT)/$(2)/$(5).rpt $(6) \
+	  $(TIMING_RUN) $(1) > $(TIMING_OUT)/$(2)/$(5).log 2>&1 || echo "$(5)" >> $(TIMING_OUT)/$(2)/failed
+	@awk '/^Startpoint:/ { skip = 1 } !skip { print } /slack \(/ { skip = 0 }' $(TIMING_OUT)/$(2)/$(5).rpt 2>/dev/null \
+	  || tail -5 $(TIMING_OUT)/$(2)/$(5).log
 endef
 
 # The specification's limits on the tree, in ps. CLOCK_INSERTION_LIMITS
@@ -89,24 +93,24 @@ clock_slew_session = $(call timing_session,scripts/clock_report.tcl,$(1),$(word 
 
 define clock_report
 clock-report-$(1): timing-libs
-	@rm -rf build/timing/$(1)/clock_* build/timing/$(1)/failed
-	@mkdir -p build/timing/$(1)
+	@rm -rf $(TIMING_OUT)/$(1)/clock_* $(TIMING_OUT)/$(1)/failed
+	@mkdir -p $(TIMING_OUT)/$(1)
 	$$(call timing_session,scripts/clock_report.tcl,$(1),SS,func,clock_SS_func,$$(call clock_settings,1))
 	$$(foreach session,$$(call clock_slew_sessions,$(1)),$$(call clock_slew_session,$(1),$$(subst :, ,$$(session)))$$(timing_newline))
-	@if [ -s build/timing/$(1)/failed ]; then echo "clock report of $(1) failed:" `cat build/timing/$(1)/failed`; exit 1; fi
+	@if [ -s $(TIMING_OUT)/$(1)/failed ]; then echo "clock report of $(1) failed:" `cat $(TIMING_OUT)/$(1)/failed`; exit 1; fi
 endef
 $(foreach level,$(levels),$(eval $(call clock_report,$(level))))
 
 # Flat timing of the top: setup at SS, hold at SS and FF, in both modes
 FLAT_PATHS ?= 5
 flat-timing: timing-libs
-	@rm -rf build/timing/readout_top/flat_* build/timing/readout_top/failed
-	@mkdir -p build/timing/readout_top
+	@rm -rf $(TIMING_OUT)/readout_top/flat_* $(TIMING_OUT)/readout_top/failed
+	@mkdir -p $(TIMING_OUT)/readout_top
 	$(call timing_session,scripts/flat_timing.tcl,readout_top,SS,func,flat_SS_func,FLAT_CHECKS="setup hold" FLAT_PATHS=$(FLAT_PATHS))
 	$(call timing_session,scripts/flat_timing.tcl,readout_top,SS,shift,flat_SS_shift,FLAT_CHECKS="setup hold" FLAT_PATHS=$(FLAT_PATHS))
 	$(call timing_session,scripts/flat_timing.tcl,readout_top,FF,func,flat_FF_func,FLAT_CHECKS=hold FLAT_PATHS=$(FLAT_PATHS))
 	$(call timing_session,scripts/flat_timing.tcl,readout_top,FF,shift,flat_FF_shift,FLAT_CHECKS=hold FLAT_PATHS=$(FLAT_PATHS))
-	@if [ -s build/timing/readout_top/failed ]; then echo "flat timing of readout_top failed:" `cat build/timing/readout_top/failed`; exit 1; fi
+	@if [ -s $(TIMING_OUT)/readout_top/failed ]; then echo "flat timing of readout_top failed:" `cat $(TIMING_OUT)/readout_top/failed`; exit 1; fi
 
 # Both scripts on the small two-level design of tests/cases, whose
 # netlists and parasitics timing_cases.py writes. Each bad input must fail
@@ -168,7 +172,7 @@ hold_view_libs ?= $(hold_view_libs_$(1))
 $(addprefix hold-classes-,$(levels)): hold-classes-%: timing-libs
 	@mkdir -p build/timing/$*
 	@env HOLD_LEVEL=$* HOLD_LIBS="$(call timing_libs,TT) $(call hold_view_libs,$*)" \
-	  HOLD_NETLIST=$(or $(hold_netlist),$(TIMING_SIGNOFF)/$*/layout/final.v) \
+	  HOLD_NETLIST=$(or $(hold_netlist),$(TIMING_SIGNOFF_$*)/layout/final.v) \
 	  HOLD_SPEF=$(or $(hold_spef),$(call timing_spef,$*,TT)) \
 	  HOLD_SDC=constraints/$*.func.sdc HOLD_REPORT=build/timing/$*/hold_classes.rpt \
 	  $(TIMING_RUN) scripts/hold_classes.tcl > build/timing/$*/hold_classes.log 2>&1 \
