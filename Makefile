@@ -57,6 +57,15 @@ signoff_cores ?= 6
 signoff-%:
 	signoff run signoff/$*.toml -j $(signoff_cores)
 
+# The release run: every check and the release bars, under which nothing
+# may stand open. Each top's run takes seven jobs, so that A0's and B1's
+# go side by side.
+release_cores_readout_top = 7
+release_cores_readout_top_b1 = 7
+
+release-%:
+	signoff run signoff/$*.toml --release -j $(or $(release_cores_$*),$(signoff_cores))
+
 signoff:
 	python3 scripts/ci.py signoff
 

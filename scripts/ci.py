@@ -47,35 +47,62 @@ CI_STEPS = [
     ("model", "ci-model", 300, 1, []),
 ]
 
-# The whole sign-off: every level to GDS and its hand-off views, sign-off's
-# run at each level, the partitions first, then the project's own checks on
-# the finished levels, one step at a time
-SIGNOFF_TARGETS = (
-    [(f"final_{level}", f"final-{level}", 10800) for level in LEVELS]
-    + [("views", "views", 1800)]
-    + [(f"signoff_{level}", f"signoff-{level}", 14400) for level in LEVELS]
-    + [(f"scan_{level}", f"scan-{level}", 3600) for level in LEVELS]
-    + [(f"xcheck_rtl_{level}", f"xcheck-rtl-{level}", 900) for level in LEVELS]
-    + [(f"xcheck_gate_{level}", f"xcheck-gate-{level}", 1800) for level in LEVELS]
-    + [(f"layout_{level}", f"layout-report-{level}", 900) for level in LEVELS]
-    + [(f"clocks_{level}", f"clock-report-{level}", 1800) for level in LEVELS]
-    + [("flat_timing", "flat-timing", 3600)]
-    # The B1 stepping: its sources, the ECO on A0's routed slice and top
-    # (the formatter's A0 layout serves both), its sign-off, the project's
-    # checks on its netlists and the XOR of each B1 GDS against A0's
-    + [("b1_sources", "b1", 900), ("b1_new_runs", "b1-new-runs", 1800)]
-    + [("b1_bank_slice", "b1-bank_slice", 3600), ("b1_views", "b1-views", 1800),
-       ("b1_readout_top", "b1-readout_top", 7200), ("b1_views_readout_top", "b1-views-readout_top", 1800)]
-    + [(f"signoff_{level}_b1", f"signoff-{level}_b1", 14400) for level in B1_LEVELS]
-    + [(f"b1_eqcheck_{level}", f"b1-eqcheck-{level}", 3600) for level in B1_LEVELS]
-    + [(f"b1_scan_{level}", f"b1-scan-{level}", 3600) for level in B1_LEVELS]
-    + [(f"b1_xcheck_gate_{level}", f"b1-xcheck-gate-{level}", 1800) for level in B1_LEVELS]
-    + [(f"b1_layout_{level}", f"b1-layout-report-{level}", 900) for level in B1_LEVELS]
-    + [(f"b1_timing_{level}", f"b1-timing-{level}", 3600) for level in B1_LEVELS]
-    + [(f"xor_{level}", f"xor-{level}", 3600) for level in B1_LEVELS]
-)
-SIGNOFF_STEPS = [(name, target, limit, 0, [SIGNOFF_TARGETS[k - 1][0]] if k else [])
-                 for k, (name, target, limit) in enumerate(SIGNOFF_TARGETS)]
+# The whole sign-off: every level to GDS with its hand-off views, the
+# release run of sign-off at each level of A0 and B1 (every check and the
+# release bars), the project's own checks on the finished levels and the
+# XOR of each B1 GDS against A0's. Each step waits only for what it reads,
+# so that the partitions' runs go beside the top's layout and A0's top
+# beside B1's:
+# - A0's layout stages run one level at a time per folder: the top's make
+#   call rewrites the partitions' content hashes, so no other step that
+#   calls A0's layout rules runs beside it. B1's rules and the checks read
+#   A0's finished files and run no A0 rule.
+# - A top's run reads its partitions' whole runs (levels), so it follows them.
+# - The clock report and flat timing read sign-off's netlists and parasitics,
+#   and share the top's report folder, so they follow the runs and each other.
+SIGNOFF_STEPS = [
+    ("final_bank_slice", "final-bank_slice", 10800, 4, []),
+    ("final_formatter", "final-formatter", 10800, 4, []),
+    ("b1_sources", "b1", 900, 1, []),
+    ("timing_libs", "timing-libs", 900, 1, []),
+    ("final_readout_top", "final-readout_top", 10800, 4, ["final_bank_slice", "final_formatter"]),
+    ("signoff_bank_slice", "release-bank_slice", 14400, 6, ["final_bank_slice"]),
+    ("b1_bank_slice", "b1-bank_slice", 3600, 4, ["final_bank_slice", "b1_sources"]),
+    ("b1_views", "b1-views", 1800, 2, ["b1_bank_slice"]),
+    ("signoff_formatter", "release-formatter", 14400, 6, ["final_formatter"]),
+    ("views", "views", 1800, 2, ["final_readout_top"]),
+    ("b1_readout_top", "b1-readout_top", 7200, 4, ["final_readout_top", "b1_views"]),
+    ("b1_views_readout_top", "b1-views-readout_top", 1800, 2, ["b1_readout_top"]),
+    ("signoff_readout_top", "release-readout_top", 14400, 7,
+     ["final_readout_top", "views", "signoff_bank_slice", "signoff_formatter"]),
+    ("signoff_bank_slice_b1", "release-bank_slice_b1", 14400, 6, ["b1_views"]),
+    ("signoff_readout_top_b1", "release-readout_top_b1", 14400, 7,
+     ["b1_views_readout_top", "signoff_bank_slice_b1", "signoff_formatter"]),
+    ("b1_new_runs", "b1-new-runs", 1800, 4, ["b1_sources"]),
+]
+# The netlists' reset checks write the cell models into one folder, so they
+# run one after the other.
+for k, level in enumerate(LEVELS):
+    final = f"final_{level}"
+    SIGNOFF_STEPS += [
+        (f"scan_{level}", f"scan-{level}", 3600, 4, [final]),
+        (f"xcheck_rtl_{level}", f"xcheck-rtl-{level}", 900, 2, []),
+        (f"xcheck_gate_{level}", f"xcheck-gate-{level}", 1800, 2, [final] + [f"xcheck_gate_{LEVELS[k - 1]}"] * (k > 0)),
+        (f"layout_{level}", f"layout-report-{level}", 900, 1, [final]),
+        (f"clocks_{level}", f"clock-report-{level}", 1800, 4, [f"signoff_{level}", "timing_libs"]),
+    ]
+SIGNOFF_STEPS += [("flat_timing", "flat-timing", 3600, 4, ["signoff_readout_top", "clocks_readout_top"])]
+for k, level in enumerate(B1_LEVELS):
+    b1 = f"b1_{level}"
+    SIGNOFF_STEPS += [
+        (f"b1_eqcheck_{level}", f"b1-eqcheck-{level}", 3600, 4, [b1]),
+        (f"b1_scan_{level}", f"b1-scan-{level}", 3600, 4, [b1]),
+        (f"b1_xcheck_gate_{level}", f"b1-xcheck-gate-{level}", 1800, 2, [b1] + [f"b1_xcheck_gate_{B1_LEVELS[k - 1]}"] * (k > 0)),
+        (f"b1_layout_{level}", f"b1-layout-report-{level}", 900, 1, [b1]),
+        (f"b1_timing_{level}", f"b1-timing-{level}", 3600, 4, [b1, "timing_libs"]),
+        (f"b1_clocks_{level}", f"b1-clock-report-{level}", 1800, 4, [f"signoff_{level}_b1", "timing_libs"]),
+        (f"xor_{level}", f"xor-{level}", 3600, 4, [b1]),
+    ]
 
 
 def known_misses():
