@@ -64,6 +64,10 @@ SIGNOFF_STEPS = [
     ("final_bank_slice", "final-bank_slice", 10800, 4, []),
     ("final_formatter", "final-formatter", 10800, 4, []),
     ("b1_sources", "b1", 900, 1, []),
+    # B1's synthesized netlists, which B1's sign-off runs read (files.synth)
+    # and the equivalence proofs take their hints from
+    ("b1_synth_bank_slice", "b1-synth-bank_slice", 1800, 4, ["b1_sources"]),
+    ("b1_synth_readout_top", "b1-synth-readout_top", 1800, 4, ["b1_sources"]),
     ("timing_libs", "timing-libs", 900, 1, []),
     ("final_readout_top", "final-readout_top", 10800, 4, ["final_bank_slice", "final_formatter"]),
     ("signoff_bank_slice", "release-bank_slice", 14400, 6, ["final_bank_slice"]),
@@ -75,9 +79,9 @@ SIGNOFF_STEPS = [
     ("b1_views_readout_top", "b1-views-readout_top", 1800, 2, ["b1_readout_top"]),
     ("signoff_readout_top", "release-readout_top", 14400, 7,
      ["final_readout_top", "views", "signoff_bank_slice", "signoff_formatter"]),
-    ("signoff_bank_slice_b1", "release-bank_slice_b1", 14400, 6, ["b1_views"]),
+    ("signoff_bank_slice_b1", "release-bank_slice_b1", 14400, 6, ["b1_views", "b1_synth_bank_slice"]),
     ("signoff_readout_top_b1", "release-readout_top_b1", 14400, 7,
-     ["b1_views_readout_top", "signoff_bank_slice_b1", "signoff_formatter"]),
+     ["b1_views_readout_top", "b1_synth_readout_top", "signoff_bank_slice_b1", "signoff_formatter"]),
     ("b1_new_runs", "b1-new-runs", 1800, 4, ["b1_sources"]),
 ]
 # The netlists' reset checks write the cell models into one folder, so they
@@ -95,7 +99,7 @@ SIGNOFF_STEPS += [("flat_timing", "flat-timing", 3600, 4, ["signoff_readout_top"
 for k, level in enumerate(B1_LEVELS):
     b1 = f"b1_{level}"
     SIGNOFF_STEPS += [
-        (f"b1_eqcheck_{level}", f"b1-eqcheck-{level}", 3600, 4, [b1]),
+        (f"b1_eqcheck_{level}", f"b1-eqcheck-{level}", 3600, 4, [b1, f"b1_synth_{level}"]),
         (f"b1_scan_{level}", f"b1-scan-{level}", 3600, 4, [b1]),
         (f"b1_xcheck_gate_{level}", f"b1-xcheck-gate-{level}", 1800, 2, [b1] + [f"b1_xcheck_gate_{B1_LEVELS[k - 1]}"] * (k > 0)),
         (f"b1_layout_{level}", f"b1-layout-report-{level}", 900, 1, [b1]),
