@@ -36,10 +36,12 @@ clock arrival, because the port budgets below count from it. The block
 balances its own registers and its partitions' flops to one mean, so that
 the figure is the same whichever registers it is taken over: on
 ``core_clk`` it is 433 ps at SS, 322 ps at TT and 258 ps at FF from the
-clock port (sign-off's port skew check, run 12), and the top's registers
+clock port (sign-off's port skew check, runs 12 and 14), and the top's registers
 and the partitions' flops stand within 3 ps of each other at SS on the
 routed wires. Across all levels the arrivals span 444 to 507 ps at SS
-with the SDC's derates (63 ps of skew).
+with the SDC's derates (63 ps of skew). B1 keeps A0's clock tree, which
+its sign-off holds frozen, and the same latency serves both steppings:
+the clock report on B1's netlists gives 444.3 to 507.0 ps on ``core_clk`` (62.7 ps of skew) and 442.6 to 475.7 ps on ``cfg_clk`` at SS (run 14).
 
 Resets
 ------
@@ -142,6 +144,47 @@ high.
 Each segment in the stream is preceded by an 8-byte header, and the first
 segment of a pass also by its full timestamp (specification, Output
 stream). ``tkeep`` is all ones on every other beat.
+
+Register map
+------------
+
+The register slave decodes a 12-bit byte address on ``cfg_clk``
+(interface, Registers). Every register resets to zero on ``cfg_rst_n``;
+the read-only counters and ``STATUS`` are pass state and clear on
+``core_rst_n`` and at each start. The two steppings differ only in
+bit 2 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, which read zero and ignore
+writes in A0.
+
+========= ================== ====== ======= ===================================
+offset    name               access reset   bits, A0 and B1
+========= ================== ====== ======= ===================================
+0x000     CONTROL            RW     0       [0] start, [1] abort (both write
+                                            only, read 0), [2] single, [5:4]
+                                            channel, [8] strict_age
+0x004     STATUS             RO     0       [0] busy, [1] aborted, [2] error,
+                                            [3] last_error
+0x008     IRQ_STATUS         W1C    0       [0] done, [1] error; B1 also [2]
+                                            drop
+0x00C     IRQ_ENABLE         RW     0       [1:0]; B1 [2:0], one enable per
+                                            ``IRQ_STATUS`` bit
+0x010+16n INDEX_BASE_n       RW     0       [31:8] index base of channel n
+0x014+16n INDEX_COUNT_n      RW     0       [23:0] descriptors in the index
+0x050+4n  DROP_COUNT_n       RO     0       [31:0] sort-window drops
+0x060+4n  MALFORMED_COUNT_n  RO     0       [31:0] malformed descriptors
+0x070+4n  ERROR_COUNT_n      RO     0       [31:0] read beats with an error
+0x080+4n  BYPASS_COUNT_n     RO     0       [31:0] reads issued ahead of the
+                                            oldest
+0x090     PASS_SEGMENTS      RO     0       [31:0] segments sent
+0x094     PASS_BYTES_LO      RO     0       [31:0] segment bytes, low word
+0x098     PASS_BYTES_HI      RO     0       [15:0] segment bytes, high bits
+========= ================== ====== ======= ===================================
+
+Any other offset reads zero and answers DECERR. In B1, ``reg_irq`` is high
+while ``IRQ_STATUS & IRQ_ENABLE`` is not zero over all three bits; a drop
+in any slice, a pulse on ``core_clk``, is held for two ``core_clk`` cycles
+so that exactly one rising edge of ``cfg_clk`` samples it, and a drop
+sampled on the edge that performs a write of one leaves the bit set
+(specification, B1 stepping, Drop status).
 
 Programming a pass
 ------------------
@@ -265,13 +308,50 @@ off again with the same limits, and a KLayout XOR against A0 must show no
 difference below M1. The pins and the LEF stay the same, while the netlist,
 Liberty and SPEF views are delivered again for B1.
 
-The B1 views lie beside A0's under ``build/b1``: ``build/b1/LEVEL/final``
-holds the GDS, DEF, netlist and SPEF of the slice and the top, and
-``build/b1/LEVEL/views`` their LEF and a Liberty view per corner
-(``make b1-views``, ``make b1-views-readout_top``). The formatter is the
-same in both steppings. The B1 slice takes its pass limit on 5 spare
+The B1 views lie beside A0's under ``build/b1``, and ``make signoff``
+builds them with A0's. The formatter is the same in both steppings, and
+its A0 views serve B1.
+
+========= =============================================== ===============================================
+view      A0                                              B1
+========= =============================================== ===============================================
+GDS       ``build/LEVEL/final/final.gds``                 ``build/b1/LEVEL/final/final.gds``
+LEF       ``build/LEVEL/views/LEVEL.lef``                 ``build/b1/LEVEL/views/LEVEL.lef``
+Liberty   ``build/LEVEL/views/LEVEL_CORNER.lib``          ``build/b1/LEVEL/views/LEVEL_CORNER.lib``
+netlist   ``build/LEVEL/final/final.v``                   ``build/b1/LEVEL/final/final.v``
+SPEF      ``build/LEVEL/final/final.spef``                ``build/b1/LEVEL/final/final.spef``
+SDC       ``constraints/LEVEL.func.sdc``, ``.shift.sdc``  the same files
+========= =============================================== ===============================================
+
+LEVEL is ``bank_slice`` or ``readout_top`` for B1 and any level for A0,
+and CORNER is ``slow``, ``fast`` or ``typical``. ``make b1-views`` and
+``make b1-views-readout_top`` write the B1 views alone. The B1 slice takes its pass limit on 5 spare
 flops and 26 spare gates of the larger group beside the scheduler's pick.
 The B1 top takes ``drop_hold`` on a spare flop on ``core_clk`` and the two
 new interrupt bits on spare flops on ``cfg_clk`` about 47 um from the
 interrupt logic, since the larger group there was hung on ``core_clk``
 when A0 was built. The constraints and the bump map are A0's.
+
+Known weaknesses
+----------------
+
+These bear on integration. The README lists every weakness the project
+knows of, with what was tried.
+
+- The SRAMs' timing views are typical-only abstracts, so slack and power
+  on SRAM paths are estimates in every view of both steppings.
+- The top's static drop depends on where the chip's bumps stand against
+  the formatter's middle: the figure on record takes each bump of the map
+  above as a 16 um pad, and a map that keeps its columns away from the
+  formatter read up to 3.1% against the top's 2% in trials.
+- One formatter flop has a clock buffer of its own and is the latest sink
+  of ``core_clk``, about 50 ps after the formatter's mean. It is inside
+  the skew limit and inside the latency the controllers and DMA are
+  balanced to, and its paths are timed with it.
+- Each input port carries 45 to 55 ps of hold delay at FF, since its
+  minimum input delay of 0 ps counts from the mean arrival. A chip that
+  drives the inputs later than the mean arrival has margin to spare; one
+  that drives them earlier than 0 ps breaks hold.
+- No bench run carries the drop, bypass or segment counters past 2^16,
+  nor the byte count into ``PASS_BYTES_HI``; the malformed and error
+  counters are carried past 2^16 and read while they cross.

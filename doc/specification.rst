@@ -895,7 +895,9 @@ formatter to 53 to 55%. The SRAM stacks fix both partitions' heights, so
 the utilization sets their widths: the core is the area entering
 placement over the target and the core height (174.42 um in the slice,
 48.87 um in the formatter), and the die adds 0.54 um on each side, on
-the 0.054 um site grid. Run 12 measured the following.
+the 0.054 um site grid. Run 12 measured the following, and the release
+run (run 14, ``make signoff`` on a clean checkout of commit ``21bf23c``)
+measured the same on the same layouts.
 
 =============== ============ =========== ========== ========== ==============
 level           cells, ties  taps        SRAMs      at start   outline
@@ -915,7 +917,7 @@ the rows, the formatter, the channel and the port bands need, which gives
 1.54:1. The die areas are 16,210 um2, 9,920 um2 and 109,911 um2 against
 the specification's windows of 15,500 to 16,800, 9,400 to 10,400 and
 104,000 to 116,000 um2. Routed, the slice and the formatter stand at
-53.7% and 56.6% (run 12).
+53.7% and 56.6% (runs 12 and 14).
 
 Partitions and SRAMs
 ~~~~~~~~~~~~~~~~~~~~
