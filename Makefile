@@ -59,9 +59,13 @@ signoff-%:
 
 # The release run: every check and the release bars, under which nothing
 # may stand open. Each top's run takes seven jobs, so that A0's and B1's
-# go side by side.
+# go side by side, and each partition's four, so that the three of them
+# go beside the top's layout.
 release_cores_readout_top = 7
 release_cores_readout_top_b1 = 7
+release_cores_bank_slice = 4
+release_cores_bank_slice_b1 = 4
+release_cores_formatter = 4
 
 release-%:
 	signoff run signoff/$*.toml --release -j $(or $(release_cores_$*),$(signoff_cores))
