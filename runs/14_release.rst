@@ -44,9 +44,10 @@ Result
 on the release run of the B1 top. The longest steps were the tops'
 sign-off runs (A0 6,218 s and B1 6,080 s, side by side at seven
 jobs each, most of it in DRC), the top's layout (2,299 s) and the
-partitions' sign-off runs (1,075 to 1,828 s). ``runs/excerpts`` holds
+partitions' sign-off runs (1,075 to 1,828 s). ``runs/excerpts`` held
 the step lines (``make_signoff.txt``) and each sign-off run's check
-lines.
+lines of this run at commit ``04bb5c5``; run 15 replaced them with its
+own.
 
 The B1 top's release run passed 27 checks, among them ``frozen``,
 ``goals``, ``drc``, ``lvs``, ``slack`` and ``levels``, and failed four:
@@ -150,3 +151,6 @@ hours; this run's order would now start the B1 top's release run with
 B1's netlist built). Nothing stands in ``signoff/pending``,
 ``tb/pending`` or ``tests/misses``. The weaknesses that the README lists
 are unchanged by this run, which rebuilt the layouts of runs 12 and 13.
+
+Run 15 is that run, at ``dd45f17``: it passed from end to end, and
+release 1.0 is declared on it.
