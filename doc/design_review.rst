@@ -248,7 +248,8 @@ found the following. Each row names the run or check that covers it.
        the merge's. The M8 and M9 pitch question is listed in run 12
        with what was ruled out.
      - run 12; ``make gds-stamp-selftest``; run 14, whose clean
-       rebuild gave every A0 GDS with the working build's hash
+       rebuild gave every A0 GDS with the working build's hash; run 15,
+       whose every GDS, DEF, netlist and view equals run 14's
    * - L6
      - The bump map followed the old die.
      - The map is written from the top's placed DEF, a column of each

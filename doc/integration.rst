@@ -36,12 +36,12 @@ clock arrival, because the port budgets below count from it. The block
 balances its own registers and its partitions' flops to one mean, so that
 the figure is the same whichever registers it is taken over: on
 ``core_clk`` it is 433 ps at SS, 322 ps at TT and 258 ps at FF from the
-clock port (sign-off's port skew check, runs 12 and 14), and the top's registers
+clock port (sign-off's port skew check, runs 12, 14 and 15), and the top's registers
 and the partitions' flops stand within 3 ps of each other at SS on the
 routed wires. Across all levels the arrivals span 444 to 507 ps at SS
 with the SDC's derates (63 ps of skew). B1 keeps A0's clock tree, which
 its sign-off holds frozen, and the same latency serves both steppings:
-the clock report on B1's netlists gives 444.3 to 507.0 ps on ``core_clk`` (62.7 ps of skew) and 442.6 to 475.7 ps on ``cfg_clk`` at SS (run 14).
+the clock report on B1's netlists gives 444.3 to 507.0 ps on ``core_clk`` (62.7 ps of skew) and 442.6 to 475.7 ps on ``cfg_clk`` at SS (runs 14 and 15).
 
 Resets
 ------

@@ -896,7 +896,8 @@ the utilization sets their widths: the core is the area entering
 placement over the target and the core height (174.42 um in the slice,
 48.87 um in the formatter), and the die adds 0.54 um on each side, on
 the 0.054 um site grid. Run 12 measured the following, and the release
-run (run 14, ``make signoff`` on a clean checkout of commit ``21bf23c``)
+runs (run 14 on a clean checkout of commit ``21bf23c``, and run 15,
+release 1.0, on a clean checkout of ``dd45f17``, each ``make signoff``)
 measured the same on the same layouts.
 
 =============== ============ =========== ========== ========== ==============
