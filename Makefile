@@ -10,6 +10,10 @@ include tools/flow.mk
 include eco/xor.mk
 include eco/b1.mk
 -include tools/b1.mk
+-include eco/c0.mk
+-include tools/c0.mk
+-include tools/c0_checks.mk
+-include scripts/power.mk
 
 help:
 	@echo "make targets:"
