@@ -120,3 +120,29 @@ layout-selftest:
 
 .PHONY: $(addprefix layout-report-,$(layout_report_levels)) layout-selftest
 # ---- End of layout report ------------------------------------------------
+
+# ---- Release 1.0's files -------------------------------------------------
+# A0 and B1 must rebuild byte for byte as release 1.0 built them. The list
+# holds the SHA-256 of every GDS, DEF, netlist, SPEF, database and view of
+# both steppings; a missing or different file fails the check.
+release_1_0_levels := bank_slice formatter readout_top b1/bank_slice b1/readout_top
+release_1_0_files = $(foreach level,$(release_1_0_levels),\
+  $(addprefix $(level)/final/final.,gds def v spef odb) $(level)/views/$(notdir $(level)).lef \
+  $(foreach corner,slow fast typical,$(level)/views/$(notdir $(level))_$(corner).lib))
+
+help_lines += "release-hashes    A0's and B1's files in build/ compared by SHA-256 with release 1.0's"
+
+release_hashes ?= runs/release_1_0.sha256
+
+release-hashes:
+	@grep -v '^#' $(release_hashes) | (cd build && sha256sum --check --strict -) > build/release_1_0_check.txt 2>&1; \
+	    status=$$?; grep -c ': OK$$' build/release_1_0_check.txt | sed 's/$$/ files equal to release 1.0/'; \
+	    grep -v ': OK$$' build/release_1_0_check.txt; exit $$status
+
+# Writes the list from the build at hand, as it was written from run 15's
+release-hashes-write:
+	@{ echo "# SHA-256 of release 1.0's GDS, DEF, netlists, parasitics, databases and hand-off views of A0 and B1,"; \
+	   echo "# as run 15 built them, relative to build/. Written by 'make release-hashes-write' on that build."; \
+	   cd build && sha256sum $(release_1_0_files); } > runs/release_1_0.sha256
+
+.PHONY: release-hashes release-hashes-write
