@@ -1277,3 +1277,170 @@ The bench may hold twelve runs, so B1's design files keep A0's list:
 drop status checks. ``make -f Makefile -f eco/b1.mk b1-new-runs`` runs
 both on B1's RTL, where they must pass, and on A0's, where they must
 fail.
+
+C0 revision
+-----------
+
+C0 is the next full-layer revision of the bank slice and the top. Its RTL
+is B1's with one change, a clock gate in front of each 256x128 SRAM, and
+its layouts are new at A0's outlines, ports and pins. A0 and B1 stay as
+they are: ``make c0`` copies ``rtl/``, ``model/``, ``tb/`` and
+``tests/cases/`` into ``build/c0``, applies B1's three patches and then
+``eco/c0/rtl.patch``, and stops when a patch does not apply without fuzz.
+It then writes B1's case files, runs the reference model's tests and
+writes C0's design files there. The formatter does not change, and its A0
+layout and views serve C0. The testbench, the reference model and the
+case files are B1's.
+
+Power
+~~~~~
+
+On the workload at the typical corner, A0's top with its partitions draws
+127.9 mW (run 15): four slices at 24.7 mW, the formatter at 20.9 mW and
+8.2 mW in the top's own cells. Of a slice's 24.7 mW, 10.5 mW is the fixed
+SRAM power of Layers and power (3 x 3.5 mW), and 14.2 mW comes from the
+cells and the SRAM views. The largest single part of the latter is the
+SRAMs' clock pins. The 256x128 view charges 1.35 pJ on every clock edge,
+whether the SRAM is enabled or not, which is 2 x 1.35 pJ x 937.5 MHz =
+2.53 mW for each SRAM and 7.6 mW for the three of a slice. The flops take
+3.5 mW, the clock buffers 1.5 mW, the logic 0.9 mW and the hold cells
+0.2 mW.
+
+The SRAMs are idle most of the time. On the workload the descriptor SRAM
+is enabled in 0.5% of cycles and each return-buffer SRAM in 47%. With the
+clock stopped on idle cycles the clock pins draw:
+
+=================== ========= ============ ============ ==========
+SRAM                enabled   A0           C0           saved
+=================== ========= ============ ============ ==========
+descriptor FIFO     0.5%      2.53 mW      0.01 mW      2.52 mW
+return buffer, lo   47%       2.53 mW      1.19 mW      1.34 mW
+return buffer, hi   47%       2.53 mW      1.19 mW      1.34 mW
+slice                         7.6 mW       2.4 mW       5.2 mW
+=================== ========= ============ ============ ==========
+
+A slice then draws about 19.5 mW against its goal of 21.0 mW, and the top
+with its partitions about 127.9 - 4 x 5.2 = 107 mW against 115 mW. The
+gates themselves add a few microwatts each (their clock pin, their
+internal power and the 25 fF they drive while enabled). All of these
+figures rest on the SRAM's typical-only view, so they are estimates until
+sign-off's power check reads C0's own activity.
+
+The formatter's staging SRAMs are enabled in 93% of cycles, so gating them
+would save about 0.4 mW and is not done.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+``sram_256x128`` puts ``sram_clock_gate`` in front of the macro's clock pin.
+The gate is enabled by the SRAM's own chip enable, and its test enable is
+``scan_en``, as for every other gate. The chip enable still drives the
+macro's ``ce_in``. ``desc_fetch`` gains a ``scan_en`` input for its SRAM,
+and ``bank_slice`` already carries the port. No port of the slice or the
+top changes.
+
+The design reads an SRAM's output only in the cycle after an enabled
+access: ``desc_valid`` is the registered FIFO read and ``drained_valid``
+the registered drain. A clock that stops on idle cycles therefore changes
+no output that the design uses. Note that the simulation model of the
+SRAM drives X on its read data after an edge without chip enable, and A0's
+bench passes on it, so a read of stale data would already have shown.
+
+The gate drives one pin of 25 fF, and sign-off holds every clock pin to
+60 ps of slew at the typical corner. The kit's ICGx2, which the other gates
+use, is too weak for that load. We read the LVT Liberty's transition
+tables at 25 fF and an input slew of 30 to 45 ps (the worse of the rising
+and falling edge, which is the rising one):
+
+========================== ========== ============ ============ =========
+cell                       area       slew at TT   delay at TT  slew at SS
+========================== ========== ============ ============ =========
+``ICGx2_ASAP7_75t_L``      0.277 um2  96 ps        56 ps        148 ps
+``ICGx3_ASAP7_75t_L``      0.292 um2  66 ps        45 ps        101 ps
+``ICGx4_ASAP7_75t_L``      0.306 um2  51 ps        41 ps        78 ps
+``ICGx5_ASAP7_75t_L``      0.321 um2  43 ps        39 ps        65 ps
+``ICGx5p33DC_ASAP7_75t_L`` 0.700 um2  38 ps        29 ps        58 ps
+========================== ========== ============ ============ =========
+
+We use ``ICGx5_ASAP7_75t_L``. Its 43 ps leaves about 17 ps for the wire to
+the SRAM's pin, which an ICGx4 (51 ps) would not, and the next cell that
+is faster is more than twice its width. The gate must be placed beside its
+SRAM before the clock tree is built, so that its delay is part of the
+balance and no buffer is needed after it. Clock gates are on the flow's
+don't-use list, so no repair can resize one later.
+
+The gate's enable is the chip enable's own path, and it must arrive a
+setup time before the gate's clock, which is about one gate delay (55 ps
+at SS) earlier than the SRAM's pin. Synthesis of the C0 slice at SS, with
+ideal clocks, gives these slacks at the gates' enables:
+
+================================ ======================== ==========
+gate                             path starts at           slack
+================================ ======================== ==========
+``u_desc_fetch.u_desc_ram``      ``r_id_q`` (beat check)  344.0 ps
+``u_return_buffer.u_ram_lo``     ``credit_q`` (drain)     413.5 ps
+``u_return_buffer.u_ram_hi``     ``credit_q`` (drain)     413.5 ps
+================================ ======================== ==========
+
+Less the gate's early clock, about 290 ps remain on the shortest, so the
+enables stay combinational. An enable left with less than about 150 ps
+would be computed a cycle earlier and registered, never relaxed by an
+exception.
+
+Scan chains
+~~~~~~~~~~~
+
+The next two parts are the plan for C0's layouts, which are not yet built.
+C0 stitches the slice's and the top's chains after the clock tree instead
+of after the first global placement. The flops of one clock leaf stay
+together in location order, and the leaves follow one another in location
+order along each band and channel, turning back at each end. Most hops then
+stay under one leaf buffer, and a hop between leaves is short. The top
+carried 4,224 hold cells on scan inputs in A0, because a chain stitched
+before the tree often crossed between leaves, and C0's goal of 24,500
+placed cells in the top rests on removing most of them. The formatter keeps
+A0's chains. C0's chain check reads the database after the tree, since a
+placed C0 database has no chains yet.
+
+Clock tree of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's leaves are lifted to the partitions' mean arrival with a
+resolution of about 10 ps. Each leaf gets one cell, chosen for the delay
+that leaf needs, instead of A0's buffers of about 25 ps added one at a
+time. Neighbouring leaves then end up a few picoseconds apart, and the lift
+adds no more cells than A0's did. C0 is balanced to A0's mean arrival on
+``core_clk`` (433, 322 and 258 ps at SS, TT and FF) within a few
+picoseconds, because the controllers and the DMA are balanced to it and
+the port inputs keep only 6 ps of hold margin at FF. Where it cannot be,
+the integration notes give C0's latency. C0's flow settings (the SRAM
+gates' placement, the stitching and the lift) are its own, so that A0's
+and B1's layouts rebuild as before.
+
+Verification of C0
+~~~~~~~~~~~~~~~~~~
+
+The testbench is held as released: C0 runs B1's bench and case files
+without a change, and a run that fails on C0 is listed as open in
+``signoff/pending`` with its reason. Sign-off's function checks on C0's
+sources gave:
+
+============================= ==============================================
+check                         result
+============================= ==============================================
+bench, slice                  12 of 12 runs pass, stream utilization
+                              99.87%, 64 KB segments 52.38%, one channel
+                              49.22%
+coverage, slice               100% of lines (525) and branches (202)
+bench, top                    12 of 12 runs pass, with the same figures
+mutants, top's draw           28 of 30, and 18 of 20 in control logic
+============================= ==============================================
+
+The four survivors are A0's (the abort settle count, the staging SRAM's
+write enable stuck at 1, the merge's ``taken_tag`` update and the credit
+tokens without ``reset_n``), in logic that C0 does not change. One drawn
+mutant held a return-buffer gate's enable at 1. The SRAM then sees every
+edge as in A0, which costs power and changes no output, so sign-off set
+it aside by its rule for clock gates and RAM pins and drew another. A
+mutant that inverts the chip enable reaches both the gate and ``ce_in``,
+and the bench catches it.
