@@ -47,6 +47,13 @@ ci_jobs_readout_top = 8
 ci_jobs_bank_slice = 4
 ci_jobs_formatter = 4
 
+# C0's function checks, on the patched sources of build/c0 (make c0). Its
+# top takes seven jobs, so that its draw and A0's fill the 15 cores together.
+ci_checks_readout_top_c0 = lock,design,bench,mutants
+ci_checks_bank_slice_c0 = lock,design,bench,coverage
+ci_jobs_readout_top_c0 = 7
+ci_jobs_bank_slice_c0 = 4
+
 ci-bench-%:
 	signoff run signoff/$*.toml --only $(ci_checks_$*) -j $(ci_jobs_$*) --out build/signoff/ci-$*
 

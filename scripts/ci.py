@@ -25,11 +25,21 @@ B1_LEVELS = ["bank_slice", "readout_top"]
 # proof and the checks of the placed slice therefore follow routing, and
 # run beside the checks of the routed slice.
 SLICE_ROUTED = ["route_bank_slice"]
+
+# C0's sources take a second to write. Every step but A0's draw waits for
+# them, so that C0's draw (seven cores) starts beside A0's (eight) before
+# the smaller steps take the cores. The two draws are the longest steps: at
+# five jobs on a shared machine, C0's top took 16.4 minutes (bench 3.2,
+# mutants 13.0) and its slice 7.8 (bench 3.6, coverage 3.8).
+C0 = ["c0_sources"]
 CI_STEPS = [
+    ("c0_sources", "c0", 300, 1, []),
     ("function_readout_top", "ci-bench-readout_top", 3600, 8, []),
-    ("function_bank_slice", "ci-bench-bank_slice", 1800, 4, []),
-    ("function_formatter", "ci-bench-formatter", 1800, 4, []),
-    ("place_bank_slice", "ci-place", 2400, 4, []),
+    ("function_readout_top_c0", "ci-bench-readout_top_c0", 3600, 7, C0),
+    ("function_bank_slice", "ci-bench-bank_slice", 1800, 4, C0),
+    ("function_formatter", "ci-bench-formatter", 1800, 4, C0),
+    ("function_bank_slice_c0", "ci-bench-bank_slice_c0", 1800, 4, C0),
+    ("place_bank_slice", "ci-place", 2400, 4, C0),
     ("route_bank_slice", "final-bank_slice", 3600, 4, ["place_bank_slice"]),
     ("equivalence_bank_slice", "ci-equivalence", 1800, 4, SLICE_ROUTED),
     ("floorplan_bank_slice", "ci-floorplan", 600, 4, ["equivalence_bank_slice"]),
@@ -39,12 +49,12 @@ CI_STEPS = [
     ("xcheck_gate_bank_slice", "xcheck-gate-bank_slice", 900, 2, SLICE_ROUTED),
     ("xcheck_selftest", "xcheck-selftest", 900, 2, SLICE_ROUTED),
     ("layout_bank_slice", "layout-report-bank_slice", 600, 1, SLICE_ROUTED),
-    ("early_formatter", "ci-early-formatter", 1200, 4, []),
-    ("early_readout_top", "ci-early-readout_top", 1800, 4, []),
-    ("xcheck_rtl_readout_top", "xcheck-rtl-readout_top", 900, 2, []),
-    ("clocks_selftest", "clock-selftest", 900, 4, []),
-    ("layout_selftest", "layout-selftest", 300, 1, []),
-    ("model", "ci-model", 300, 1, []),
+    ("early_formatter", "ci-early-formatter", 1200, 4, C0),
+    ("early_readout_top", "ci-early-readout_top", 1800, 4, C0),
+    ("xcheck_rtl_readout_top", "xcheck-rtl-readout_top", 900, 2, C0),
+    ("clocks_selftest", "clock-selftest", 900, 4, C0),
+    ("layout_selftest", "layout-selftest", 300, 1, C0),
+    ("model", "ci-model", 300, 1, C0),
 ]
 
 # The whole sign-off: every level to GDS with its hand-off views, the
