@@ -42,9 +42,11 @@ proc pass {message} {
 }
 
 # Flow settings, as the level's config.mk and the shared common.mk give
-# them; the level's own file wins
+# them; the level's own file wins. CHECK_CONFIG may name more files after
+# the level's, which win in turn (a revision's own settings over A0's).
 set settings {}
-foreach path [list [file join [file dirname $::env(CHECK_CONFIG)] .. common.mk] $::env(CHECK_CONFIG)] {
+set config_files [list [file join [file dirname [lindex $::env(CHECK_CONFIG) 0]] .. common.mk] {*}$::env(CHECK_CONFIG)]
+foreach path $config_files {
   set config [open $path]
   foreach line [split [read $config] "\n"] {
     if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} {
