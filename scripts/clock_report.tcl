@@ -90,6 +90,31 @@ proc record_slew_limit {words} {
   lappend clock_slew_limits [list $value $clocks]
 }
 
+# Output pins that drive the net of a pin, across hierarchy
+proc pin_drivers {pin} {
+  set drivers {}
+  foreach edge [get_timing_edges -to $pin] {
+    set from [get_property $edge from_pin]
+    if {[get_property $from direction] in {output bidirect}} {
+      lappend drivers $from
+    }
+  }
+  return [lsort -unique $drivers]
+}
+
+# A clock gate's output: its cell is an integrated clock gate in Liberty
+proc is_clock_gate {pin} {
+  set cell [get_property [$pin instance] liberty_cell]
+  if {$cell in {"" NULL}} {
+    return 0
+  }
+  return [get_property $cell is_clock_gate]
+}
+
+proc compare_names {first second} {
+  string compare [get_full_name $first] [get_full_name $second]
+}
+
 proc main {} {
   global failures clock_slew_limits
 
@@ -103,6 +128,9 @@ proc main {} {
   set judge_tree [setting CLOCK_TREE 1]
   set insertion_limits [setting CLOCK_INSERTION_LIMITS]
   set skew_limit [setting CLOCK_SKEW_LIMIT]
+  set pin_slew_limit [setting CLOCK_PIN_SLEW_LIMIT -]
+  set sram_count [setting CLOCK_SRAM_COUNT -]
+  set gated_srams [setting CLOCK_GATED_SRAMS -]
   set lefs {}
   if {[info commands read_lef] ne ""} {
     set lefs [setting TIMING_LEFS]
@@ -375,6 +403,103 @@ proc main {} {
     }
     if {[llength $over]} {
       fail "[llength $over] clock tree pins over their slew limit, for example [join [lrange $over 0 4] {, }]"
+    }
+  }
+  say ""
+
+  # SRAM clock pins and their drivers. Where the SRAMs are gated, the
+  # gate's output must drive the SRAM's pin directly, since a buffer
+  # after the gate would sit outside the balanced tree.
+  set memory_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [$pin instance] is_memory]} {
+      lappend memory_pins $pin
+    }
+  }
+  say "SRAM clock pins: [llength $memory_pins] (slew in $unit)"
+  if {$sram_count ne "-" && [llength $memory_pins] != $sram_count} {
+    fail "[llength $memory_pins] SRAM clock pins, where $sram_count are expected"
+  }
+  set line "  %-52s %6s  %-40s %-22s %6s"
+  if {[llength $memory_pins]} {
+    say [format $line pin slew driver cell slew]
+  }
+  set gates_seen {}
+  foreach pin [lsort -command compare_names $memory_pins] {
+    set name [get_full_name $pin]
+    set slew [get_property $pin slew_max]
+    set drivers [pin_drivers $pin]
+    if {[llength $drivers] != 1} {
+      fail "$name has [llength $drivers] drivers"
+      continue
+    }
+    set driver [lindex $drivers 0]
+    set cell [get_property [$driver instance] ref_name]
+    set driver_slew [get_property $driver slew_max]
+    say [format $line $name [format %.1f $slew] [get_full_name $driver] $cell [format %.1f $driver_slew]]
+    set master [get_property [$pin instance] ref_name]
+    set gated [is_clock_gate $driver]
+    if {$gated} {
+      dict set gates_seen [get_full_name $driver] $driver
+    }
+    if {$gated_srams ne "-" && [lsearch -glob $gated_srams $master] >= 0 && !$gated} {
+      fail "$name ($master) is driven by $cell, not by a clock gate"
+    }
+    if {$pin_slew_limit ne "-"} {
+      foreach {what value} [list $name $slew [get_full_name $driver] $driver_slew] {
+        if {$value > $pin_slew_limit} {
+          fail "slew [format %.1f $value] $unit at $what is over $pin_slew_limit $unit"
+        }
+      }
+    }
+  }
+
+  # Every clock gate's output and every sink, against the clock-pin limit
+  set gate_outputs {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output" && [is_clock_gate $pin]} {
+      lappend gate_outputs $pin
+    }
+  }
+  set worst ""
+  set unread {}
+  foreach pin $gate_outputs {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      lappend unread [get_full_name $pin]
+    } elseif {$worst eq "" || $slew > [lindex $worst 0]} {
+      set worst [list $slew [get_full_name $pin]]
+    }
+  }
+  if {$worst ne ""} {
+    say "Clock gate outputs: [llength $gate_outputs], [dict size $gates_seen] of them at SRAMs, worst slew [format %.1f [lindex $worst 0]] $unit at [lindex $worst 1]"
+  } else {
+    say "Clock gate outputs: [llength $gate_outputs] with a slew"
+  }
+  if {[llength $unread]} {
+    fail "[llength $unread] clock gate outputs without a slew, for example [lrange $unread 0 4]"
+  }
+  if {$pin_slew_limit ne "-"} {
+    set over {}
+    set unread {}
+    set checked 0
+    foreach pin [concat $gate_outputs [dict values $sinks]] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq ""} {
+        lappend unread [get_full_name $pin]
+        continue
+      }
+      incr checked
+      if {$slew > $pin_slew_limit} {
+        lappend over "[get_full_name $pin] [format %.1f $slew]"
+      }
+    }
+    say "  $checked clock pins against the clock-pin limit of $pin_slew_limit $unit at $corner"
+    if {[llength $unread]} {
+      fail "[llength $unread] clock pins without a slew, for example [lrange $unread 0 4]"
+    }
+    if {[llength $over]} {
+      fail "[llength $over] clock pins over $pin_slew_limit $unit, for example [join [lrange $over 0 4] {, }]"
     }
   }
   say ""
