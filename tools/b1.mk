@@ -2,7 +2,7 @@
 # the top, into build/b1/LEVEL. Needs the B1 sources of eco/b1.mk (make b1)
 # and the routed A0 levels in build/LEVEL/final.
 
-B1_DIR := build/b1
+B1_DIR ?= build/b1
 B1_LEVELS := bank_slice readout_top
 B1_SPARE_GATES := NAND2x2 NOR2x2 AOI22x1 OAI22x1 AOI21x1 OAI21x1 XOR2x1 INVx4 BUFx4
 B1_KIT_SS_LIBS = $(filter-out %_250407.lib.gz,$(call layout_corner_libs,SS))
@@ -20,13 +20,18 @@ help_lines += "b1-views-readout_top  LEF and Liberty views of the B1 top for han
   $(addprefix b1-scan-,$(B1_LEVELS)) $(addprefix b1-timing-,$(B1_LEVELS)) \
   $(addprefix b1-layout-report-,$(B1_LEVELS)) b1-views b1-views-readout_top
 
-.NOTINTERMEDIATE: $(B1_DIR)/%/eco/nets.tcl $(B1_DIR)/%/eco/logic.v $(B1_DIR)/%/synth/synth.v
+.NOTINTERMEDIATE: $(B1_DIR)/%/eco/nets.tcl $(B1_DIR)/%/eco/logic.v $(B1_DIR)/%/synth/synth.v \
+  $(B1_DIR)/%/eqcheck/status $(B1_DIR)/%/stamp/synth.sha256 $(B1_DIR)/%/stamp/nets.sha256 \
+  $(B1_DIR)/%/stamp/logic.sha256 $(B1_DIR)/%/stamp/eqcheck.sha256
 
 b1_design_file = $(if $(filter bank_slice,$(1)),$(B1_DIR)/designs/bank_slice.json,$(B1_DIR)/design.json)
 b1_rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call b1_design_file,$(1)))
 
-$(B1_DIR)/design.json $(B1_DIR)/designs/bank_slice.json:
-	@echo "$@ is missing: make b1 writes B1's sources (eco/b1.mk)"; exit 1
+# Every B1 stage keeps the hashes of its inputs' content, of the settings
+# and of the tools' versions in build/b1/LEVEL/stamp (b1_stamp, eco/b1.mk)
+# and runs again only when they change. A0's files are read by content
+# only, and never made from here.
+b1_tool_versions = $(shell gatesyn --version; eqcheck --version; signoff --version)
 
 # A0's finished level, by the content of what build/LEVEL/final holds.
 # A0's own rules never run from here, since those folders belong to A0's
@@ -36,13 +41,14 @@ b1_a0_files = build/$(1)/final/final.def build/$(1)/final/final.odb build/$(1)/f
 # Several B1 steps read this stamp side by side in make signoff, so each
 # writes its own copy and only a changed content replaces the file.
 $(B1_DIR)/%/a0.sha256: FORCE
-	@mkdir -p $(@D)
-	@for file in $(call b1_a0_files,$*); do test -f $$file || { echo "$$file is missing: A0's $* is not finished"; exit 1; }; done
-	@sha256sum $(call b1_a0_files,$*) > $@.$$$$.new; \
-	    if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+	+$(call b1_stamp,$@,$(call b1_a0_files,$*))
 
 # Synthesis of the patched RTL, as A0's, for equivalence and sign-off
-$(B1_DIR)/%/synth/synth.v: $$(call b1_design_file,$$*) tools/synth.tcl $(wildcard constraints/*.func.sdc)
+$(B1_DIR)/%/stamp/synth.sha256: FORCE $$(call b1_design_file,$$*)
+	+$(call b1_stamp,$@,$(call b1_design_file,$*) $(call b1_rtl_files,$*) tools/synth.tcl \
+	  $(wildcard constraints/$*.*.sdc) /opt/signoff/sdc.tcl,$(b1_tool_versions) $(kit_libs) $(sram_libs) $(boxes_$*),$(B1_DIR)/$*/synth/synth.v)
+
+$(B1_DIR)/%/synth/synth.v: $(B1_DIR)/%/stamp/synth.sha256
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@echo "synthesis of B1's $*"
@@ -64,14 +70,21 @@ b1_patch_sv_readout_top := eco/b1_top_logic.sv
 b1_patch_top_bank_slice := b1_slice_logic
 b1_patch_top_readout_top := b1_top_logic
 
-$(B1_DIR)/%/eco/nets.tcl: $(B1_DIR)/%/a0.sha256 $$(b1_queries_$$*) eco/find_nets.py
+$(B1_DIR)/%/stamp/nets.sha256: FORCE $(B1_DIR)/%/a0.sha256
+	+$(call b1_stamp,$@,$(B1_DIR)/$*/a0.sha256 $(b1_queries_$*) eco/find_nets.py,$(B1_KIT_SS_LIBS),$(B1_DIR)/$*/eco/nets.tcl)
+
+$(B1_DIR)/%/eco/nets.tcl: $(B1_DIR)/%/stamp/nets.sha256
 	@mkdir -p $(@D)
 	@python3 eco/find_nets.py --netlist build/$*/final/final.v --liberty $(B1_KIT_SS_LIBS) \
 	    --queries $(b1_queries_$*) --out $@
 
-$(B1_DIR)/%/eco/logic.v: $$(b1_patch_sv_$$*) $$(basename $$(b1_patch_sv_$$*)).sdc tools/b1_patch.tcl $(B1_DIR)/%/eco/nets.tcl
+$(B1_DIR)/%/stamp/logic.sha256: FORCE $(B1_DIR)/%/eco/nets.tcl
+	+$(call b1_stamp,$@,$(b1_patch_sv_$*) $(basename $(b1_patch_sv_$*)).sdc tools/b1_patch.tcl $(B1_DIR)/$*/eco/nets.tcl,\
+	  $(b1_patch_top_$*) $(B1_SPARE_GATES) $(b1_tool_versions),$(B1_DIR)/$*/eco/logic.v)
+
+$(B1_DIR)/%/eco/logic.v: $(B1_DIR)/%/stamp/logic.sha256
 	@mkdir -p $(@D)
-	@gatesyn tools/b1_patch.tcl $(b1_patch_top_$*) $@ $< $(basename $<).sdc "$(B1_SPARE_GATES)" \
+	@gatesyn tools/b1_patch.tcl $(b1_patch_top_$*) $@ $(b1_patch_sv_$*) $(basename $(b1_patch_sv_$*)).sdc "$(B1_SPARE_GATES)" \
 	    "$$(awk '/^set found\(.*,low\)/ { split($$2, key, /[(,]/); printf "%s_LOW=%s ", toupper(key[2]), $$3 }' $(B1_DIR)/$*/eco/nets.tcl)" \
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
@@ -87,6 +100,13 @@ b1_script_bank_slice := eco/b1_slice.tcl
 b1_script_readout_top := eco/b1_top.tcl
 b1_results = $(B1_DIR)/$(1)/route/results/asap7/$(1)/base
 
+# What the ECO and its finishing steps read besides the stages before it.
+# The top also reads the formatter's A0 views and GDS.
+b1_eco_files = eco/eco_map.tcl flow/eco_procs.tcl flow/route.mk flow/common.mk flow/$(1)/config.mk flow/finish.tcl \
+  flow/constraints.sdc $($(1)_SDC) $(wildcard constraints/$(1).budgets.sdc) scripts/gds_stamp.py $(LAYOUT_TOOL)
+b1_a0_inputs_readout_top = build/formatter/views/formatter.lef build/formatter/final/final.gds \
+  $(foreach pair,$(LAYOUT_CORNERS),build/formatter/views/formatter_$(firstword $(subst :, ,$(pair))).lib)
+
 define b1_flow
 	@$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/route.mk LAYOUT_LEVEL=$(1) \
@@ -99,8 +119,11 @@ define b1_flow
 endef
 
 define b1_level
-$(B1_DIR)/$(1)/final/final.def: $(B1_DIR)/$(1)/a0.sha256 $(B1_DIR)/$(1)/eco/logic.v $$(b1_script_$(1)) \
-    eco/eco_map.tcl flow/eco_procs.tcl flow/route.mk flow/finish.tcl $$(b1_inputs_$(1))
+$(B1_DIR)/$(1)/stamp/eco.sha256: FORCE $(B1_DIR)/$(1)/a0.sha256 $(B1_DIR)/$(1)/eco/logic.v $$(b1_inputs_$(1))
+	+$$(call b1_stamp,$$@,$(B1_DIR)/$(1)/a0.sha256 $(B1_DIR)/$(1)/eco/logic.v $(B1_DIR)/$(1)/eco/nets.tcl \
+	  $$(b1_script_$(1)) $$(call b1_eco_files,$(1)) $$(b1_inputs_$(1)) $$(b1_a0_inputs_$(1)),$(1),$(B1_DIR)/$(1)/final/final.def)
+
+$(B1_DIR)/$(1)/final/final.def: $(B1_DIR)/$(1)/stamp/eco.sha256
 	@echo "B1 ECO of $(1) on A0's routed database"
 	@rm -rf $(B1_DIR)/$(1)/route $(B1_DIR)/$(1)/final
 	@mkdir -p $$(call b1_results,$(1)) $(B1_DIR)/$(1)/final
@@ -138,7 +161,13 @@ b1_view_lefs_readout_top = $(B1_DIR)/bank_slice/views/bank_slice.lef build/forma
 b1_view_libs_readout_top = $(B1_DIR)/bank_slice/views/bank_slice_$(1).lib build/formatter/views/formatter_$(1).lib
 
 define b1_view
-$(B1_DIR)/$(1)/views/$(1)_$(2).lib: $(B1_DIR)/$(1)/final/final.def flow/abstract.tcl $$(call b1_view_libs_$(1),$(2))
+$(B1_DIR)/$(1)/stamp/views_$(2).sha256: FORCE $(B1_DIR)/$(1)/final/final.def \
+    $$(filter $(B1_DIR)/%,$$(b1_view_lefs_$(1)) $$(call b1_view_libs_$(1),$(2)))
+	+$$(call b1_stamp,$$@,$(B1_DIR)/$(1)/final/final.odb $(B1_DIR)/$(1)/final/final.spef flow/abstract.tcl \
+	  $$($(1)_SDC) $$(wildcard constraints/$(1).budgets.sdc) $$(b1_view_lefs_$(1)) $$(call b1_view_libs_$(1),$(2)) $$(LAYOUT_TOOL),\
+	  $(2) $$(LAYOUT_LEFS) $$(call layout_corner_libs,$(3)),$(B1_DIR)/$(1)/views/$(1)_$(2).lib)
+
+$(B1_DIR)/$(1)/views/$(1)_$(2).lib: $(B1_DIR)/$(1)/stamp/views_$(2).sha256
 	@mkdir -p $$(@D)
 	@echo "Abstract of B1's $(1) at the $(2) corner"
 	@env DESIGN_NAME=$(1) PLATFORM_DIR=$$(LAYOUT_KIT) LEVEL_SDC=$$(abspath $$($(1)_SDC)) \
@@ -164,18 +193,19 @@ b1-views-readout_top: $(call b1_views,readout_top)
 # registers by name, so its copy of the netlist gives the spare flops the
 # names that this synthesis gives their registers; without them no
 # relation between the registers was found.
-# $(call b1_eqcheck,LEVEL,FOLDER,RTL FILES,STAGES): the proof, whose
-# status lands in FOLDER/status
+# $(call b1_eqcheck,LEVEL,FOLDER,RTL FILES,STAGES[,NETLIST]): the proof,
+# whose status lands in FOLDER/status. A NETLIST of a full flow, such as
+# C0's, is proved as it is, with no registers renamed.
 define b1_eqcheck
 	@rm -rf $(2)
 	@mkdir -p $(2)/in
 	@gatesyn ref --top $(1) $(addprefix --lib ,$(kit_libs) $(sram_libs)) \
 	    $(addprefix --blackbox ,$(boxes_$(1))) --remove-port scan_out \
 	    -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(3) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
-	@python3 eco/register_names.py --netlist $(B1_DIR)/$(1)/final/final.v --pairs $(B1_DIR)/$(1)/eco/registers.txt \
-	    --registers $(B1_DIR)/$(1)/synth/registers.tsv --out $(2)/named.v
+	$(if $(5),,@python3 eco/register_names.py --netlist $(B1_DIR)/$(1)/final/final.v --pairs $(B1_DIR)/$(1)/eco/registers.txt \
+	    --registers $(B1_DIR)/$(1)/synth/registers.tsv --out $(2)/named.v)
 	@perl -0pe 's/(module\s+$(1)\s*\([^;]*?)\s*\bscan_out\b\s*,?/$$1/s; s/,(\s*\);)/$$1/; \
-	    s/\boutput\s+((?:\[[^\]]*\]\s*)?)scan_out\s*;/wire $$1scan_out;/' $(2)/named.v > $(2)/in/netlist.v
+	    s/\boutput\s+((?:\[[^\]]*\]\s*)?)scan_out\s*;/wire $$1scan_out;/' $(or $(5),$(2)/named.v) > $(2)/in/netlist.v
 	@cp -r $(4) $(2)/in/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -199,12 +229,22 @@ define b1_eqcheck
 	@grep -h "Verdict" $(2)/eqcheck.out | cut -c1-400
 endef
 
-$(addprefix b1-eqcheck-,$(B1_LEVELS)): b1-eqcheck-%: $(B1_DIR)/%/final/final.v $(B1_DIR)/%/eco/registers.txt \
-    $(B1_DIR)/%/synth/synth.v eco/register_names.py
-	@echo "equivalence of $< against B1's RTL of $*"
+# The proof's result is its exit status, which a failure deletes
+# (.DELETE_ON_ERROR), so that the proof runs again. A status from before
+# the stamps is taken only where it is 0.
+$(B1_DIR)/%/stamp/eqcheck.sha256: FORCE $(B1_DIR)/%/final/final.v $(B1_DIR)/%/eco/registers.txt $(B1_DIR)/%/synth/synth.v
+	+$(call b1_stamp,$@,$(B1_DIR)/$*/final/final.v $(B1_DIR)/$*/eco/registers.txt $(B1_DIR)/$*/synth/synth.v \
+	  $(B1_DIR)/$*/synth/registers.tsv eco/register_names.py $(call b1_rtl_files,$*),\
+	  $(b1_tool_versions) $(kit_libs) $(sram_libs) $(boxes_$*),$(B1_DIR)/$*/eqcheck/status,\
+	  test "$$(cat $(B1_DIR)/$*/eqcheck/status 2>/dev/null)" = 0 || rm -f $(B1_DIR)/$*/eqcheck/status)
+
+$(B1_DIR)/%/eqcheck/status: $(B1_DIR)/%/stamp/eqcheck.sha256
+	@echo "equivalence of $(B1_DIR)/$*/final/final.v against B1's RTL of $*"
 	$(call b1_eqcheck,$*,$(B1_DIR)/$*/eqcheck,$(call b1_rtl_files,$*),$(B1_DIR)/$*/synth/stages)
 	@if [ "$$(cat $(B1_DIR)/$*/eqcheck/status)" != 0 ]; then \
 	    echo "eqcheck of B1's $* exited $$(cat $(B1_DIR)/$*/eqcheck/status)"; exit 1; fi
+
+$(addprefix b1-eqcheck-,$(B1_LEVELS)): b1-eqcheck-%: $(B1_DIR)/%/eqcheck/status
 
 # Scan shift through the B1 netlists. The top's chains run through the B1
 # slices' netlists.

@@ -12,9 +12,10 @@ $(foreach level,bank_slice formatter readout_top,$(eval TIMING_SIGNOFF_$(level) 
 
 help_lines += "clock-report-LEVEL  insertion delay, skew and clock slew of the routed LEVEL into build/timing/LEVEL"
 help_lines += "flat-timing       setup and hold of the top with its partitions linked flat into build/timing/readout_top"
+help_lines += "flat-timing-LEVEL setup and hold of LEVEL, a top with its partitions linked flat, into build/timing/LEVEL"
 help_lines += "clock-selftest    the clock report and flat timing on tests/cases, good and bad inputs"
 
-.PHONY: $(addprefix clock-report-,$(levels)) flat-timing clock-selftest timing-libs
+.PHONY: $(addprefix clock-report-,$(levels)) $(addprefix flat-timing-,$(levels)) flat-timing clock-selftest timing-libs
 
 # Kit views of one corner: LVT, RVT and SLVT cells and the SRAMs, which
 # have one view for every corner
@@ -77,11 +78,27 @@ CLOCK_INSERTION_LIMITS ?= core_clk 595 cfg_clk 714
 CLOCK_SKEW_LIMIT ?= 100
 clock_settings = CLOCK_TREE=$(1) CLOCK_INSERTION_LIMITS="$(CLOCK_INSERTION_LIMITS)" CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)
 
+# Every session lists the SRAM clock pins with their drivers and counts
+# them. Sign-off holds every clock pin to 60 ps of slew at the typical
+# corner, which the report applies at TT to the sinks and the clock gates'
+# outputs. CLOCK_GATED_SRAMS names the SRAM masters whose clock pin must
+# be driven by a clock gate's output, and CLOCK_CORNERS adds functional
+# sessions at more corners.
+CLOCK_PIN_SLEW_LIMIT_TT ?= 60
+CLOCK_GATED_SRAMS ?=
+CLOCK_CORNERS ?=
+clock_srams_bank_slice := 3
+clock_srams_formatter := 2
+clock_srams_readout_top := 14
+clock_pin_settings = CLOCK_PIN_SLEW_LIMIT=$(CLOCK_PIN_SLEW_LIMIT_$(2)) CLOCK_SRAM_COUNT=$(clock_srams_$(1)) \
+  CLOCK_GATED_SRAMS="$(CLOCK_GATED_SRAMS)"
+
 # Insertion and skew are judged at SS in functional mode. Where a level's
 # SDC limits the slew on clock paths, the tree's slew is judged at every
 # corner in both modes as well.
 clock_slew_sdc = $(shell grep -l -e '-clock_path' constraints/$(1).*.sdc 2>/dev/null)
-clock_slew_sessions = $(if $(call clock_slew_sdc,$(1)),FF:func TT:func SS:shift FF:shift TT:shift)
+clock_slew_sessions = $(if $(call clock_slew_sdc,$(1)),FF:func TT:func SS:shift FF:shift TT:shift) \
+  $(foreach corner,$(filter-out SS,$(CLOCK_CORNERS)),$(if $(call clock_slew_sdc,$(1)),,$(corner):func))
 
 define timing_newline
 
@@ -89,28 +106,35 @@ define timing_newline
 endef
 
 # $(call clock_slew_session,LEVEL,CORNER MODE)
-clock_slew_session = $(call timing_session,scripts/clock_report.tcl,$(1),$(word 1,$(2)),$(word 2,$(2)),clock_$(word 1,$(2))_$(word 2,$(2)),$(call clock_settings,0))
+clock_slew_session = $(call timing_session,scripts/clock_report.tcl,$(1),$(word 1,$(2)),$(word 2,$(2)),clock_$(word 1,$(2))_$(word 2,$(2)),\
+  $(call clock_settings,0) $(call clock_pin_settings,$(1),$(word 1,$(2))))
 
 define clock_report
 clock-report-$(1): timing-libs
 	@rm -rf $(TIMING_OUT)/$(1)/clock_* $(TIMING_OUT)/$(1)/failed
 	@mkdir -p $(TIMING_OUT)/$(1)
-	$$(call timing_session,scripts/clock_report.tcl,$(1),SS,func,clock_SS_func,$$(call clock_settings,1))
+	$$(call timing_session,scripts/clock_report.tcl,$(1),SS,func,clock_SS_func,$$(call clock_settings,1) $$(call clock_pin_settings,$(1),SS))
 	$$(foreach session,$$(call clock_slew_sessions,$(1)),$$(call clock_slew_session,$(1),$$(subst :, ,$$(session)))$$(timing_newline))
 	@if [ -s $(TIMING_OUT)/$(1)/failed ]; then echo "clock report of $(1) failed:" `cat $(TIMING_OUT)/$(1)/failed`; exit 1; fi
 endef
 $(foreach level,$(levels),$(eval $(call clock_report,$(level))))
 
-# Flat timing of the top: setup at SS, hold at SS and FF, in both modes
+# Flat timing: setup at SS, hold at SS and FF, in both modes. The top
+# links its partitions, a partition stands alone.
 FLAT_PATHS ?= 5
-flat-timing: timing-libs
-	@rm -rf $(TIMING_OUT)/readout_top/flat_* $(TIMING_OUT)/readout_top/failed
-	@mkdir -p $(TIMING_OUT)/readout_top
-	$(call timing_session,scripts/flat_timing.tcl,readout_top,SS,func,flat_SS_func,FLAT_CHECKS="setup hold" FLAT_PATHS=$(FLAT_PATHS))
-	$(call timing_session,scripts/flat_timing.tcl,readout_top,SS,shift,flat_SS_shift,FLAT_CHECKS="setup hold" FLAT_PATHS=$(FLAT_PATHS))
-	$(call timing_session,scripts/flat_timing.tcl,readout_top,FF,func,flat_FF_func,FLAT_CHECKS=hold FLAT_PATHS=$(FLAT_PATHS))
-	$(call timing_session,scripts/flat_timing.tcl,readout_top,FF,shift,flat_FF_shift,FLAT_CHECKS=hold FLAT_PATHS=$(FLAT_PATHS))
-	@if [ -s $(TIMING_OUT)/readout_top/failed ]; then echo "flat timing of readout_top failed:" `cat $(TIMING_OUT)/readout_top/failed`; exit 1; fi
+define flat_timing
+flat-timing-$(1): timing-libs
+	@rm -rf $(TIMING_OUT)/$(1)/flat_* $(TIMING_OUT)/$(1)/failed
+	@mkdir -p $(TIMING_OUT)/$(1)
+	$$(call timing_session,scripts/flat_timing.tcl,$(1),SS,func,flat_SS_func,FLAT_CHECKS="setup hold" FLAT_PATHS=$$(FLAT_PATHS))
+	$$(call timing_session,scripts/flat_timing.tcl,$(1),SS,shift,flat_SS_shift,FLAT_CHECKS="setup hold" FLAT_PATHS=$$(FLAT_PATHS))
+	$$(call timing_session,scripts/flat_timing.tcl,$(1),FF,func,flat_FF_func,FLAT_CHECKS=hold FLAT_PATHS=$$(FLAT_PATHS))
+	$$(call timing_session,scripts/flat_timing.tcl,$(1),FF,shift,flat_FF_shift,FLAT_CHECKS=hold FLAT_PATHS=$$(FLAT_PATHS))
+	@if [ -s $(TIMING_OUT)/$(1)/failed ]; then echo "flat timing of $(1) failed:" `cat $(TIMING_OUT)/$(1)/failed`; exit 1; fi
+endef
+$(foreach level,$(levels),$(eval $(call flat_timing,$(level))))
+
+flat-timing: flat-timing-readout_top
 
 # Both scripts on the small two-level design of tests/cases, whose
 # netlists and parasitics timing_cases.py writes. Each bad input must fail

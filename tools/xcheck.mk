@@ -1,6 +1,7 @@
 # Four-state reset check of tb/xcheck_tb.sv on poppy, at RTL and on the final netlists
 
 XCHECK_OUT ?= build/xcheck
+XCHECK_CELLS ?= $(XCHECK_OUT)/cells
 XCHECK_SIM := poppy sim --timescale 1ns/1ps --threads 2 --build-threads 2
 XCHECK_TIMEOUT := 1800
 XCHECK_NETLIST_bank_slice ?= build/bank_slice/final/final.v
@@ -37,8 +38,8 @@ xcheck-rtl-%: FORCE
 # the top links the partitions' own netlists.
 xcheck-gate-%: FORCE
 	@mkdir -p $(XCHECK_OUT)/$*/gate
-	@python3 scripts/xcheck.py cells --out $(XCHECK_OUT)/cells > /dev/null
-	@python3 scripts/xcheck.py files --level $* --kind gate --cells $(XCHECK_OUT)/cells \
+	@python3 scripts/xcheck.py cells --out $(XCHECK_CELLS) > /dev/null
+	@python3 scripts/xcheck.py files --level $* --kind gate --cells $(XCHECK_CELLS) \
 	    $(foreach level,$(levels),--netlist $(level)=$(XCHECK_NETLIST_$(level))) \
 	    --out $(XCHECK_OUT)/$*/gate/files.f > $(XCHECK_OUT)/$*/gate/netlists.txt
 	@echo "four-state reset check of $$(cat $(XCHECK_OUT)/$*/gate/netlists.txt)"
