@@ -86,6 +86,12 @@ signoff:
 
 help_lines += "signoff           every level to GDS, sign-off at each level and the project's own checks"
 
+# The formatter's views alone, which both A0's and C0's tops read
+help_lines += "views-formatter   LEF and Liberty views of the routed formatter"
+views-formatter: build/formatter/views/formatter.lef $(foreach corner,slow fast typical,build/formatter/views/formatter_$(corner).lib)
+
+.PHONY: views-formatter
+
 .PHONY: signoff
 
 .PHONY: model ci-model ci

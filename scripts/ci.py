@@ -82,7 +82,10 @@ SIGNOFF_STEPS = [
     # The top's layout runs four threads but used 1.6 cores on average in
     # run 14, and the three partitions' release runs at four jobs each fit
     # beside it, so that all of them end by the time the top is routed
-    ("final_readout_top", "final-readout_top", 10800, 3, ["final_bank_slice", "final_formatter"]),
+    # The formatter's views, which A0's top and C0's top both read, are
+    # made once, before either top's layout starts
+    ("views_formatter", "views-formatter", 1800, 2, ["final_formatter"]),
+    ("final_readout_top", "final-readout_top", 10800, 3, ["final_bank_slice", "views_formatter"]),
     ("signoff_bank_slice", "release-bank_slice", 14400, 4, ["final_bank_slice"]),
     ("b1_bank_slice", "b1-bank_slice", 3600, 4, ["final_bank_slice", "b1_sources"]),
     ("b1_views", "b1-views", 1800, 2, ["b1_bank_slice"]),
@@ -120,6 +123,45 @@ for k, level in enumerate(B1_LEVELS):
         (f"b1_clocks_{level}", f"b1-clock-report-{level}", 1800, 4, [f"signoff_{level}_b1", "timing_libs"]),
         (f"xor_{level}", f"xor-{level}", 3600, 4, [b1]),
     ]
+
+# The C0 revision: its sources, both layouts, their sign-off and the
+# project's checks. C0's top reads C0's slice and A0's formatter.
+SIGNOFF_STEPS += [
+    ("c0_sources", "c0", 900, 1, []),
+    ("c0_synth_bank_slice", "c0-synth-bank_slice", 1800, 4, ["c0_sources"]),
+    ("c0_synth_readout_top", "c0-synth-readout_top", 1800, 4, ["c0_sources"]),
+    ("c0_final_bank_slice", "c0-final-bank_slice", 10800, 4, ["c0_synth_bank_slice"]),
+    ("c0_views_bank_slice", "c0-views-bank_slice", 1800, 2, ["c0_final_bank_slice"]),
+    ("c0_final_readout_top", "c0-final-readout_top", 10800, 3,
+     ["c0_synth_readout_top", "c0_views_bank_slice", "views_formatter"]),
+    ("c0_views_readout_top", "c0-views-readout_top", 1800, 2, ["c0_final_readout_top"]),
+    ("signoff_bank_slice_c0", "release-bank_slice_c0", 14400, 4, ["c0_final_bank_slice"]),
+    ("signoff_readout_top_c0", "release-readout_top_c0", 14400, 7,
+     ["c0_views_readout_top", "signoff_bank_slice_c0", "signoff_formatter"]),
+]
+for level in B1_LEVELS:
+    final = ["c0_final_bank_slice"] + (["c0_final_readout_top"] if level == "readout_top" else [])
+    signoff = f"signoff_{level}_c0"
+    SIGNOFF_STEPS += [
+        (f"c0_floorplan_{level}", f"c0-check-floorplan-{level}", 900, 1, final),
+        (f"c0_eqcheck_{level}", f"c0-eqcheck-{level}", 3600, 4, final + [f"c0_synth_{level}"]),
+        (f"c0_scan_{level}", f"c0-scan-{level}", 3600, 4, final),
+        (f"c0_xcheck_rtl_{level}", f"c0-xcheck-rtl-{level}", 900, 2, ["c0_sources"]),
+        (f"c0_xcheck_gate_{level}", f"c0-xcheck-gate-{level}", 1800, 2, final),
+        (f"c0_layout_{level}", f"c0-layout-report-{level}", 900, 1, final + ["c0_views_bank_slice"]),
+        (f"c0_hold_classes_{level}", f"c0-hold-classes-{level}", 1800, 2, final + ["timing_libs"]),
+        (f"c0_clocks_{level}", f"c0-clock-report-{level}", 1800, 4, [signoff, "timing_libs"]),
+        (f"c0_timing_{level}", f"c0-timing-{level}", 3600, 4, [signoff, f"c0_clocks_{level}", "timing_libs"]),
+    ]
+
+# Power by group on the workload, A0's and C0's, from the sign-off runs
+SIGNOFF_STEPS += [(f"power_{name}", f"power-{name}", 1800, 2, [f"signoff_{name}"])
+                  for name in ["bank_slice", "formatter", "readout_top", "bank_slice_c0", "readout_top_c0"]]
+
+# A0 and B1 rebuilt byte for byte as release 1.0 built them, once every
+# step that writes their files has ended
+SIGNOFF_STEPS += [("release_1_0_files", "release-hashes", 900, 1,
+                   ["views", "b1_views", "b1_views_readout_top"])]
 
 
 def known_misses():
