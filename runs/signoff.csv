@@ -29,6 +29,21 @@ bank_slice_b1,setup_slack_ns,0.045653
 bank_slice_b1,synth_cells,19471
 bank_slice_b1,timed_endpoints,28840
 bank_slice_b1,wire_length_um,209061
+bank_slice_c0,bench_large_segment_utilization_pct,52.38
+bank_slice_c0,bench_single_channel_utilization_pct,49.22
+bank_slice_c0,bench_stream_utilization_pct,99.87
+bank_slice_c0,cell_area_um2,4222.12
+bank_slice_c0,core_area_um2,15823.4
+bank_slice_c0,die_area_um2,16210
+bank_slice_c0,excepted_endpoints,0
+bank_slice_c0,exceptions,2
+bank_slice_c0,hold_slack_ns,0.011082
+bank_slice_c0,period_ns,1.06667
+bank_slice_c0,power_mw,19.5454
+bank_slice_c0,setup_slack_ns,0.042238
+bank_slice_c0,synth_cells,19620
+bank_slice_c0,timed_endpoints,28860
+bank_slice_c0,wire_length_um,211245
 formatter,bench_large_segment_utilization_pct,52.38
 formatter,bench_single_channel_utilization_pct,49.22
 formatter,bench_stream_utilization_pct,99.87
