@@ -118,12 +118,35 @@ whose clock lies at the flops' mean in both layouts at FF (134.6 against
 134.5 ps in C0, 132.9 against 132.0 ps in A0). We did not find what
 moved those paths.
 
+Sign-off and the project's checks
+---------------------------------
+
+The whole sign-off then ran on this layout. The first run failed on
+``record`` alone, since ``runs/signoff.csv`` had no row for
+``bank_slice_c0``. A run with ``--record`` wrote the row and gave SIGNOFF
+PASS (28 checks), and ``signoff run signoff/bank_slice_c0.toml --release``
+into a folder of its own gave SIGNOFF PASS with the release bars (29
+checks, excerpt in ``runs/excerpts/bank_slice_c0_signoff.txt``)::
+
+    PASS  mutants      2 of 2 items passed, 2614 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bank_slice_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Mutants were caught 29 of 30 and 19 of 20 in control logic, coverage is
+100% of lines and branches, the static drop 0.20% and DRC has no marker.
+C0's own checks passed on the slice: the chain check after the tree (25
+items) and its self-test, equivalence of the final netlist with C0's RTL,
+the scan shift through all three chains, the reset check on RTL and
+netlist, the layout report (13 items, 51.94% at the start, spares 2.56%
+within 27.49 um), the clock report at SS, TT and FF with the SRAM pins
+and gate outputs, flat timing at SS and FF in both modes, and power by
+group (SRAM clock pins 2.390 mW against A0's 7.563).
+
 Open
 ----
 
 - The slice's flops arrive 3 to 4 ps later than A0's at each corner, which
   the top's balance to the partitions' mean must take up.
-- The whole sign-off of ``bank_slice_c0``, and C0's equivalence, were not
-  run here.
 - The top's C0 layout uses ``flow/c0/scan_leaves.tcl`` and these rules,
   and is not part of this run.
