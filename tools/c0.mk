@@ -154,7 +154,7 @@ $(call c0_route_stamp,$(1),cts,$(C0_BUILD)/$(1)/placed.odb $(ROUTE_CTS_FILES) $(
 $(call c0_route_stamp,$(1),grt,$$(c0_results_$(1))/4_cts.odb $(ROUTE_GRT_FILES) $(call c0_configs,$(1)) \
   $(wildcard flow/$(1)/route_global.tcl flow/$(1)/clock_procs.tcl flow/c0/$(1)/route_global.tcl flow/c0/$(1)/clock_procs.tcl),$(call c0_route_settings,$(1)))
 $(call c0_route_stamp,$(1),drt,$$(c0_results_$(1))/5_1_grt.odb $(ROUTE_DRT_FILES) $(call c0_configs,$(1)) \
-  $(wildcard flow/$(1)/route_*.tcl flow/c0/$(1)/route_*.tcl),$(call c0_route_settings,$(1)))
+  $(wildcard flow/$(1)/route_*.tcl flow/c0/$(1)/route_*.tcl flow/$(1)/clock_procs.tcl flow/c0/$(1)/clock_procs.tcl),$(call c0_route_settings,$(1)))
 $(call c0_route_stamp,$(1),final,$$(c0_results_$(1))/5_route.odb $(ROUTE_FINAL_FILES) $(call c0_configs,$(1)) \
   $(wildcard flow/$(1)/final_*.tcl flow/c0/$(1)/final_*.tcl),$(call c0_route_settings,$(1)))
 
