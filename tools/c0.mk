@@ -291,3 +291,14 @@ c0-hold-classes-$(1): timing-libs $(C0_BUILD)/$(1)/final/final.def
 	@cat $(C0_BUILD)/timing/$(1)/hold_classes.rpt
 endef
 $(foreach level,$(C0_LEVELS),$(eval $(call c0_hold_classes,$(level))))
+
+# Picture of C0's finished top for the documents
+help_lines += "c0-layout-image   picture of C0's finished top in doc/images/readout_top_c0.png"
+.PHONY: c0-layout-image
+c0-layout-image: doc/images/readout_top_c0.png
+doc/images/readout_top_c0.png: $(C0_BUILD)/readout_top/final/final.def
+	@mkdir -p doc/images $(C0_BUILD)/readout_top/stages
+	@IMAGE_LEFS="$(LAYOUT_LEFS) $(c0_VIEW_LEFS_readout_top)" IMAGE_DEF=$< \
+	IMAGE_RESOLUTION=0.25 IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) flow/image.tcl > $(C0_BUILD)/readout_top/stages/image.log 2>&1 \
+	  || { tail -20 $(C0_BUILD)/readout_top/stages/image.log; exit 1; }
