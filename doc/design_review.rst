@@ -267,3 +267,85 @@ found the following. Each row names the run or check that covers it.
      - CI runs its steps side by side within the machine's cores.
      - 31.1 to 18.5 minutes on one copy with the same checks, coverage
        added
+
+C0 revision review
+------------------
+
+A review of release 1.0 on its workload power and its top's cell count
+found the first three rows. The C0 plan that answers them was then read
+against the requirements, and C1 to C4 are the faults that reading
+showed. Each row names the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 30 26
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - P1
+     - A slice drew 24.7 mW on the workload at the typical corner, 7.6
+       mW of it in the three SRAM clock pins. The SRAM view charges
+       1.35 pJ on every clock edge, and the clocks ran in every cycle
+       while the descriptor SRAM is enabled in 0.5% of cycles and each
+       return-buffer SRAM in 47%.
+     - Each 256x128 SRAM wrapper puts a clock gate in front of the
+       macro, enabled by its chip enable, with ``scan_en`` on its test
+       enable (specification, C0 revision).
+     - ``make power-bank_slice_c0`` and ``power-readout_top_c0``; the
+       power goals of ``bank_slice_c0`` and ``readout_top_c0``
+   * - P2
+     - The top carried 4,224 hold cells on scan inputs for 5,830 flops,
+       because its chains were stitched by location before the tree and
+       its leaves were lifted about 25 ps at a time.
+     - C0 stitches the chains again after the tree, leaf by leaf, and
+       lifts each leaf with one cell chosen for its delay.
+     - run 17 (the top's hold cells on scan inputs 4,224 to 297, its own
+       cells 27,318 to 22,949); ``make c0-hold-classes-readout_top``; the
+       ``placed_cells`` goal of ``readout_top_c0``
+   * - P3
+     - B1's make rules followed file dates while A0's followed the
+       content of their inputs, so a checkout laid over an old build
+       could redo B1's ECO or keep a stale one.
+     - Every B1 stage keeps a hash of its inputs and of the inputs its
+       result was built from, and runs again only when they differ.
+       C0's stages are built the same way.
+     - ``make -n`` of every B1 target after ``touch`` of every input
+       runs nothing; ``make release-hashes``
+   * - C1
+     - The kit's ICGx2 drives the SRAM's 25 fF clock pin at about 96 ps
+       of slew at TT against the 60 ps limit, and clock gates are on the
+       don't-use list, so no repair can resize it. A buffer after it
+       would put the SRAM outside the balanced tree.
+     - The wrapper instantiates ``ICGx5_ASAP7_75t_L`` (43 ps at 25 fF),
+       fixed beside its SRAM before the tree, with the net to the SRAM
+       held as it is while the tree is built.
+     - the clock report's SRAM pins on C0 (34.5 ps at TT, gate outputs
+       45.6 ps); sign-off ``clocks`` on ``bank_slice_c0``
+   * - C2
+     - Leaves ordered by clock arrival put leaves far apart next to each
+       other, and such hops need several repeaters each.
+     - Leaves follow one another in location order along bands of
+       10 um, turning back at each end, with the flops of a leaf in
+       location order.
+     - runs 16 and 17 (hops that change leaf 4,777 to 386 in the slice
+       and 3,592 to 343 in the top's core_clk chain)
+   * - C3
+     - The chip balances the controllers and the DMA to A0's mean
+       arrival, and the port inputs keep 6 ps of hold margin at FF, so
+       a C0 tree that arrives later fails hold on the read data inputs.
+     - C0 is balanced to A0's mean arrival, or the integration notes
+       give C0's latency and say that the chip must balance to it.
+     - run 17 (sign-off's mean arrival 432.6, 319.0 and 254.0 ps
+       against A0's 433.3, 321.5 and 258.1 ps); ``make
+       c0-clock-report-readout_top`` at SS, TT and FF
+   * - C4
+     - Stitching and the lift live in the shared flow settings and ECO
+       procedures, so editing them in place changes A0's layouts and
+       B1's ECO, and the placed C0 database has no chains to check.
+     - C0's settings and hooks are its own (``flow/c0``) and source
+       A0's scripts unchanged. C0's chain check reads the database
+       after the tree.
+     - ``make release-hashes``; ``make c0-check-floorplan-LEVEL`` and
+       its self-test

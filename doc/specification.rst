@@ -1323,8 +1323,10 @@ A slice then draws about 19.5 mW against its goal of 21.0 mW, and the top
 with its partitions about 127.9 - 4 x 5.2 = 107 mW against 115 mW. The
 gates themselves add a few microwatts each (their clock pin, their
 internal power and the 25 fF they drive while enabled). All of these
-figures rest on the SRAM's typical-only view, so they are estimates until
-sign-off's power check reads C0's own activity.
+figures rest on the SRAM's typical-only view, so they are estimates.
+Sign-off's power check on C0's own layout and activity read 19.545 mW for
+a slice, with 2.390 mW in the SRAM clock pins (run 16, ``make
+power-bank_slice_c0``).
 
 The formatter's staging SRAMs are enabled in 93% of cycles, so gating them
 would save about 0.4 mW and is not done.
@@ -1390,30 +1392,46 @@ exception.
 Scan chains
 ~~~~~~~~~~~
 
-The next two parts are the plan for C0's layouts, which are not yet built.
-C0 stitches the slice's and the top's chains after the clock tree instead
-of after the first global placement. The flops of one clock leaf stay
-together in location order, and the leaves follow one another in location
-order along each band and channel, turning back at each end. Most hops then
-stay under one leaf buffer, and a hop between leaves is short. The top
-carried 4,224 hold cells on scan inputs in A0, because a chain stitched
-before the tree often crossed between leaves, and C0's goal of 24,500
-placed cells in the top rests on removing most of them. The formatter keeps
-A0's chains. C0's chain check reads the database after the tree, since a
-placed C0 database has no chains yet.
+C0's placement stitches the chains by location, as A0's does. Once the
+clock tree is built, the chains of the slice and the top's own two chains
+are taken apart and stitched again by clock leaf: the flops of one leaf
+stay together in location order, and the leaves follow one another in
+location order along bands of 10 um, turning back at each end, so that
+most hops stay under one leaf buffer and a hop between leaves is short.
+Each chain keeps its ends, its clock and its length. The bands are as
+tall as a typical leaf, whose flops span less than 10 um. The top carried
+4,224 hold cells on scan inputs in A0, because a chain stitched before
+the tree often crossed between leaves, and C0's goal of 24,500 placed
+cells in the top rests on removing most of them. In the slice the hops
+that change leaf fell from 4,777 to 386 and the hold cells on scan inputs
+from 824 to 114 (run 16). The formatter keeps A0's chains. C0's chain
+check reads the database after the tree, where the final chains stand.
 
 Clock tree of the top
 ~~~~~~~~~~~~~~~~~~~~~
 
 The top's leaves are lifted to the partitions' mean arrival with a
-resolution of about 10 ps. Each leaf gets one cell, chosen for the delay
-that leaf needs, instead of A0's buffers of about 25 ps added one at a
-time. Neighbouring leaves then end up a few picoseconds apart, and the lift
-adds no more cells than A0's did. C0 is balanced to A0's mean arrival on
-``core_clk`` (433, 322 and 258 ps at SS, TT and FF) within a few
-picoseconds, because the controllers and the DMA are balanced to it and
-the port inputs keep only 6 ps of hold margin at FF. Where it cannot be,
-the integration notes give C0's latency. C0's flow settings (the SRAM
+resolution of about 10 ps. Each leaf gets one cell, chosen from 18
+buffers and delay cells (``BUFx2``, ``BUFx4`` and ``HB1xp67`` to
+``HB4xp67`` in the three flavours, 14 to 89 ps at SS), where A0 added
+buffers of about 25 ps one at a time. Every candidate is tried on the
+leaf itself, and the leaf keeps the one that brings its mean nearest the
+aim. On the global routes the aim is 30 ps under the partitions' flops,
+as in A0, and a branch whose leaves are all at least 20 ps short takes
+one cell first. On the routed wires the aim is the partitions' mean. In
+run 17 the top's registers came out between 449.2 and 463.2 ps at SS
+against the partitions' 455.6 ps, with 338 of 345 leaves on ``core_clk``
+and all 40 on ``cfg_clk`` within 5 ps. The lift took 390 cells against
+A0's 344, since C0's tree has 385 leaves, every one of them short on the
+routed wires, so it does not meet the plan's aim of no more cells than
+A0's lift. The top's own cells fell from 27,318 to 22,949 (goal 24,500)
+and its hold cells on scan inputs from 4,224 to 297.
+
+C0 is balanced to A0's mean arrival on ``core_clk`` (433, 322 and 258 ps
+at SS, TT and FF), because the controllers and the DMA are balanced to it
+and the port inputs keep only 6 ps of hold margin at FF. Sign-off reads
+C0's mean at 432.6, 319.0 and 254.0 ps (run 17), within 4.1 ps of A0's
+at every corner and early rather than late. C0's flow settings (the SRAM
 gates' placement, the stitching and the lift) are its own, so that A0's
 and B1's layouts rebuild as before.
 
