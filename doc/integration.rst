@@ -332,6 +332,53 @@ new interrupt bits on spare flops on ``cfg_clk`` about 47 um from the
 interrupt logic, since the larger group there was hung on ``core_clk``
 when A0 was built. The constraints and the bump map are A0's.
 
+C0 revision
+-----------
+
+C0 is the next full-layer revision of the bank slice and the top. It has
+B1's function, ports, pins and register map, so software and the chip's
+wiring see no difference from B1. What changes is inside: each 256x128
+SRAM of a slice has its clock gated by its chip enable, the scan chains
+are stitched by clock leaf after the clock tree, and the top's clock
+leaves are balanced in finer steps. The outlines, the pin positions, the
+power pins, the bump map and the constraints are A0's, and the formatter
+is A0's layout with its A0 views.
+
+========= =============================================== ===============================================
+view      A0                                              C0
+========= =============================================== ===============================================
+GDS       ``build/LEVEL/final/final.gds``                 ``build/c0/LEVEL/final/final.gds``
+LEF       ``build/LEVEL/views/LEVEL.lef``                 ``build/c0/LEVEL/views/LEVEL.lef``
+Liberty   ``build/LEVEL/views/LEVEL_CORNER.lib``          ``build/c0/LEVEL/views/LEVEL_CORNER.lib``
+netlist   ``build/LEVEL/final/final.v``                   ``build/c0/LEVEL/final/final.v``
+SPEF      ``build/LEVEL/final/final.spef``                ``build/c0/LEVEL/final/final.spef``
+SDC       ``constraints/LEVEL.func.sdc``, ``.shift.sdc``  the same files
+========= =============================================== ===============================================
+
+LEVEL is ``bank_slice`` or ``readout_top`` for C0, whose top takes the
+formatter's A0 views and GDS. ``make c0-views-LEVEL`` writes C0's views
+alone, and ``make signoff`` builds them with A0's and B1's.
+
+C0's tree is built anew, and it holds A0's latency: sign-off's mean
+arrival at the top's registers on ``core_clk`` is 432.6, 319.0 and
+254.0 ps at SS, TT and FF, against A0's 433.3, 321.5 and 258.1 ps (run
+17). A chip balanced to A0 therefore serves C0. C0 is 4.1 ps early at
+FF, which gives the port inputs that much more hold margin and costs
+their setup as much, and the port budgets still hold at every corner.
+The top's registers and the partitions' flops stand at 455.6 ps mean
+both at SS on the routed wires.
+
+The scan ports and the 16 chains are A0's: three in each slice, two
+through the formatter and the top's two, one on each clock. Inside the
+slice and in the top's own chains the order of the flops differs,
+because C0 stitches them by clock leaf after the tree, so test patterns
+must be generated on C0's netlists (chains of 2,269, 2,269 and 2,268
+flops in each slice, 5,487 and 320 in the top's own). In ``shift`` mode the SRAM clock gates are open, since their
+test enable is ``scan_en``.
+
+On the workload at the typical corner a C0 slice draws 19.5 mW against
+A0's 24.7 mW, since its SRAM clocks stop on idle cycles.
+
 Known weaknesses
 ----------------
 
