@@ -377,7 +377,8 @@ flops in each slice, 5,487 and 320 in the top's own). In ``shift`` mode the SRAM
 test enable is ``scan_en``.
 
 On the workload at the typical corner a C0 slice draws 19.5 mW against
-A0's 24.7 mW, since its SRAM clocks stop on idle cycles.
+A0's 24.7 mW, since its SRAM clocks stop on idle cycles, and the top
+with its partitions 107.2 mW against 127.9 mW (runs 16 and 17).
 
 Known weaknesses
 ----------------

@@ -177,6 +177,38 @@ inputs setup and gives their hold room. A mean more than about 6 ps late
 at FF would fail hold on the memory read-data inputs of a chip balanced
 to A0, since those inputs keep 6 ps of margin.
 
+Sign-off and the project's checks
+---------------------------------
+
+The whole sign-off of ``readout_top_c0`` then ran on this layout, with
+run 16's C0 slices and A0's formatter, with ``--record``, which gave SIGNOFF PASS (29 checks); a run with
+``--release`` into a folder of its own was not finished when this was
+written::
+
+    PASS  power        4 of 4 items passed, 1180 s
+    PASS  ir           2 of 2 items passed, 1569 s
+    PASS  mutants      2 of 2 items passed, 2190 s
+    PASS  drc          3 of 3 items passed, 5530 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS readout_top_c0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +84.5 ps at SS, hold +10.7 ps, static drop 1.74% on VDD
+and 1.47% on VSS from the bumps (A0: 1.74% and 1.48%), power of the top
+with its partitions 107.2 mW against the goal of 115 mW (A0: 127.9 mW),
+the top's own placed cells 22,949 against the goal of 24,500, mutants
+28 of 30 and 18 of 20 in control logic and coverage 99.8% of lines and 99.4% of branches.
+
+C0's own checks passed on the top: the chain check after the tree (55
+items), equivalence of the final netlist with C0's RTL, the scan shift
+through all 16 chains, the reset check on RTL and netlist, the layout
+report (18 items: 72.11% routed, SLVT 2.49%, channels 11.976 um, spares
+2.73% within 23.47 um), the clock report (core_clk 451.6 to 508.9 ps at
+SS, 57.4 ps of skew across the levels, against A0's 63.0; SRAM pins and
+gate outputs within the limit at TT) and flat timing across the levels
+(setup +36.9 ps at SS, hold +8.9 ps at FF, both modes; A0 +45.0 and
++8.2 ps).
+
 Open
 ----
 
@@ -185,10 +217,6 @@ Open
   branches on the routed wires (above) was not made to work.
 - C0's mean arrival at FF is 4.1 ps before A0's. Whether the integration
   notes should give C0's own latency is left to them.
-- Only the slack, clocks and placement checks of sign-off were run. The
-  power, goals, electrical, DRC, LVS and the rest, and the project's own
-  reset check, layout report, clock report, flat timing and equivalence
-  on the C0 top were not run here.
 - The routed figures on release 1.0's database are from the earlier
   state of the lift named there, and were not taken again with the
   procedures as they stand.

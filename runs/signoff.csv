@@ -89,3 +89,18 @@ readout_top_b1,setup_slack_ns,0.089888
 readout_top_b1,synth_cells,13892
 readout_top_b1,timed_endpoints,27104
 readout_top_b1,wire_length_um,315021
+readout_top_c0,bench_large_segment_utilization_pct,52.38
+readout_top_c0,bench_single_channel_utilization_pct,49.22
+readout_top_c0,bench_stream_utilization_pct,99.87
+readout_top_c0,cell_area_um2,3560.36
+readout_top_c0,core_area_um2,108735
+readout_top_c0,die_area_um2,109910
+readout_top_c0,excepted_endpoints,0
+readout_top_c0,exceptions,4
+readout_top_c0,hold_slack_ns,0.010658
+readout_top_c0,period_ns,1.06667
+readout_top_c0,power_mw,107.228
+readout_top_c0,setup_slack_ns,0.084498
+readout_top_c0,synth_cells,13892
+readout_top_c0,timed_endpoints,27114
+readout_top_c0,wire_length_um,304717
