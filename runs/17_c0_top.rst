@@ -181,9 +181,9 @@ Sign-off and the project's checks
 ---------------------------------
 
 The whole sign-off of ``readout_top_c0`` then ran on this layout, with
-run 16's C0 slices and A0's formatter, with ``--record``, which gave SIGNOFF PASS (29 checks); a run with
-``--release`` into a folder of its own was not finished when this was
-written::
+run 16's C0 slices and A0's formatter, with ``--record``, which gave SIGNOFF PASS (29 checks), and with
+``--release`` into a folder of its own, which gave SIGNOFF PASS with the
+release bars (30 checks, the record check included)::
 
     PASS  power        4 of 4 items passed, 1180 s
     PASS  ir           2 of 2 items passed, 1569 s
@@ -192,6 +192,7 @@ written::
     PASS  levels       2 of 2 items passed, 0 s
     PASS  goals        8 of 8 items passed, 0 s
     SIGNOFF PASS readout_top_c0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS readout_top_c0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Its figures: setup +84.5 ps at SS, hold +10.7 ps, static drop 1.74% on VDD
 and 1.47% on VSS from the bumps (A0: 1.74% and 1.48%), power of the top

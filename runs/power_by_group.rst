@@ -89,8 +89,9 @@ so do the block rows of the top, which hold their SRAMs. C0's columns
 are filled from C0's sign-off runs. The slice's column comes from the
 first whole run of ``bank_slice_c0``, whose power check and 21.0 mW goal
 passed and whose verdict was FAIL on ``record`` alone (no row for it in
-``runs/signoff.csv`` yet). ``readout_top_c0`` has not been run yet, so
-the top's C0 column is still open.
+``runs/signoff.csv`` then); its later runs on the same layout (run 16)
+read the same 19.545 mW. The top's column comes from the run of
+``readout_top_c0`` that wrote its record (run 17).
 
 Bank slice (sign-off ``power_mw`` 24.704 mW for A0 and 19.545 mW for C0,
 and the groups add up to both):
@@ -132,24 +133,24 @@ logic                                    10,514  3.061    14.6%
 total                                            20.919   100%
 ======================================== ======= ======== ======
 
-Top with its blocks (sign-off ``power_mw`` 127.926 mW, and the groups
-add up to 127.926 mW):
+Top with its blocks (sign-off ``power_mw`` 127.926 mW for A0 and
+107.228 mW for C0, run 17, and the groups add up to each):
 
 ======================================== ======= ======== ====== ===========
 group                                    A0      A0 mW    share  C0 mW
                                          cells
 ======================================== ======= ======== ====== ===========
-flops                                    5,830   3.555    2.8%   not run yet
-clock gates                              86      0.031    0.0%   not run yet
-clock buffers                            837     2.080    1.6%   not run yet
-hold cells                               7,746   0.579    0.5%   not run yet
-logic                                    12,819  1.947    1.5%   not run yet
-``u_bank0``, own run (estimate)          1       24.704   19.3%  not run yet
-``u_bank1``, own run (estimate)          1       24.704   19.3%  not run yet
-``u_bank2``, own run (estimate)          1       24.704   19.3%  not run yet
-``u_bank3``, own run (estimate)          1       24.704   19.3%  not run yet
-``u_formatter``, own run (estimate)      1       20.919   16.4%  not run yet
-total                                            127.926  100%   not run yet
+flops                                    5,830   3.555    2.8%   3.586
+clock gates                              86      0.031    0.0%   0.030
+clock buffers                            837     2.080    1.6%   2.084
+hold cells                               7,746   0.579    0.5%   0.469
+logic                                    12,819  1.947    1.5%   1.959
+``u_bank0``, own run (estimate)          1       24.704   19.3%  19.545
+``u_bank1``, own run (estimate)          1       24.704   19.3%  19.545
+``u_bank2``, own run (estimate)          1       24.704   19.3%  19.545
+``u_bank3``, own run (estimate)          1       24.704   19.3%  19.545
+``u_formatter``, own run (estimate)      1       20.919   16.4%  20.919 (A0)
+total                                            127.926  100%   107.228
 ======================================== ======= ======== ====== ===========
 
 The slices' SRAM clock pins draw 30.3 mW of the top's 127.9 mW, close
@@ -179,7 +180,7 @@ libraries, the database, the parasitics, both constraint files and the
 activity). The slice took 5 min 51 s on two threads, and the formatter
 and the top two to four minutes each on one. For C0, ``make
 power-bank_slice_c0`` (run, 4 min 35 s on two threads) and ``make
-power-readout_top_c0`` (not run yet) read those sign-off runs. The C0
+power-readout_top_c0`` (run) read those sign-off runs. The C0
 top's configuration names the C0 slice's report, and the formatter's run
 is A0's.
 
