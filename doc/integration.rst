@@ -215,8 +215,7 @@ The index and the segments must follow the descriptor rules: lengths of
 and the channel field equal to the index's channel. Other descriptors are
 dropped and counted as malformed. A descriptor whose timestamp is smaller
 than those of ``SORT_DEPTH`` or more descriptors kept before it in the same
-index is dropped and counted in ``DROP_COUNT_n``. ``SORT_DEPTH`` is 16 as
-planned, and the first placement may set it anywhere from 12 to 20.
+index is dropped and counted in ``DROP_COUNT_n``. ``SORT_DEPTH`` is 17.
 
 Hand-off views
 --------------

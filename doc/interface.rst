@@ -78,8 +78,10 @@ Register interface
 An AXI4-Lite slave on ``cfg_clk`` with a 12-bit byte address and 32-bit
 data. It takes one write and one read at a time. The write address and the
 write data may arrive in either order, and the write is performed once both
-have been accepted. Write strobes select the bytes written. A read of a
-register that is written in the same cycle returns the old value. An
+have been accepted. Write strobes select the bytes written. A read whose
+address is taken on the edge that takes the last of a write's address and
+data returns the old value, and one taken on a later edge returns the new
+value. An
 address that maps no register reads zero and answers DECERR (``2'b11``) on
 ``reg_bresp`` or ``reg_rresp``, and a write to it has no effect. Every
 other access answers OKAY.
@@ -143,7 +145,13 @@ offset    name                   access fields
 0x098     PASS_BYTES_HI          RO     [15:0] segment bytes sent, high bits
 ========= ====================== ====== =====================================
 
-``busy`` is high from a start until the pass has ended. ``aborted`` says
+``busy`` is high from a start until the pass has ended. A ``STATUS`` read
+whose address is taken on or after the edge that performs a start finds
+``busy`` high, and one taken on or after the edge that accepts the ``tlast``
+beat finds it low. ``IRQ_STATUS.done`` is set on the first ``cfg_clk`` edge
+at least two ``core_clk`` edges after that acceptance, and
+``IRQ_STATUS.error`` on the first at least five ``core_clk`` edges after the
+handshake of the error beat. ``aborted`` says
 that the last pass was ended by abort, ``error`` that a read of the last
 pass returned an error response, and ``last_error`` that a read of its last
 segment did. All three are cleared by the next start. The counters are
@@ -157,6 +165,10 @@ registered and is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
+
+The pass ends on the ``core_clk`` edge that accepts its ``tlast`` beat. A
+start or abort performed on that edge or earlier meets the running pass,
+and one performed later meets an idle engine.
 
 ======================================== ===================================
 case                                     outcome

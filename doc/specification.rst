@@ -211,8 +211,8 @@ write. A malformed descriptor does not reach the window.
 Sort window (drop rule)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The window holds up to ``SORT_DEPTH`` descriptors ordered by timestamp. Its
-behaviour is exactly that of this sequential model, which the reference
+The window holds up to ``SORT_DEPTH`` descriptors ordered by timestamp, and
+``SORT_DEPTH`` is 17. Its behaviour is exactly that of this sequential model, which the reference
 model implements:
 
 1. For each well-formed descriptor *d*, in index order: if the window is
@@ -231,9 +231,8 @@ Every entry compares its key with the incoming timestamp in the same
 cycle, and the insertion point follows from those compare bits, so finding
 it takes one cycle at any depth.
 
-For example, with ``SORT_DEPTH`` 16, an index with timestamps 100 to 116 in
-order fills the window with 100 to 115. The seventeenth descriptor releases
-100 and is inserted. If the next descriptor has timestamp 100, it first
+For example, an index with timestamps 100 to 117 in order fills the window
+with 100 to 116. The eighteenth descriptor releases 100 and is inserted. If the next descriptor has timestamp 100, it first
 releases 101, because the window is full, and is then dropped, since 100 is
 below the last released timestamp. Note that the release comes before the
 check, so a descriptor can be dropped by an entry that was still in the
@@ -244,7 +243,8 @@ Read planning and scheduling
 
 Each segment covers ``ceil(len/32)`` whole 32-byte lines from its address.
 The planner turns released segments into reads of whole lines, at most 16
-lines (512 B) each and never across a 2 KB page. A segment that starts
+lines (512 B) each and never across a 2 KB page. Inside a segment, a read
+ends only at 16 lines or at a page end. A segment that starts
 exactly where the previous released segment's last line ends is coalesced
 into the same read while the read stays within those limits. Between
 segments the planner holds its open read for the next segment only while
@@ -611,6 +611,8 @@ segment   beats        cycles       utilization
 64 KB     2,048.25     3,840        53.3%
 ========= ============ ============ ============
 
+These are bounds. Each segment takes about one read latency more.
+
 A slice gets credits in consecutive cycles only in a merged pass, and only
 once every remaining line of its segment is written. Otherwise its credits
 come a cycle apart, which leaves a write cycle free between two drains.
@@ -777,7 +779,7 @@ flops                                             core edges     cfg edges
 port-stage handshake flops (the pin itself)       1 to *L*       1 to *L*
 logic in the top (after the top's tree stage)     4 to *L* + 3   4 to *L* + 3
 logic in the partitions                           5 to *L* + 4
-earliest edge at which a port transfer completes  *L* + 6        *L* + 5
+earliest edge at which a port transfer completes  *L* + 7        *L* + 5
 ================================================= ============== ==============
 
 A transfer that completes on edge 1 itself is lost, since the ready output
@@ -788,7 +790,10 @@ master must be idle or be reset along with the block.
 The logic behind the register port includes the counters and
 ``readout_ctrl``. The register port therefore also holds its ready outputs
 low while the core logic is in reset, until it has been released, and an
-access that waits there completes normally afterwards.
+access that waits there completes normally afterwards. Under a core reset
+alone, the register port takes no transfer after the first ``cfg_clk`` edge
+that samples ``core_rst_n`` low, and takes its first again on the first
+``cfg_clk`` edge at or after core edge *L* + 7.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
