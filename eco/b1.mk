@@ -6,8 +6,8 @@
 B1_DIR ?= build/b1
 b1_dir := $(B1_DIR)
 b1_patches := eco/b1/rtl.patch eco/b1/model.patch eco/b1/bench.patch
-b1_cases := starvation drop_status pick_faults
-b1_new_runs := starvation drop_status
+b1_cases := starvation drop_status pick_faults status_bits
+b1_new_runs := starvation drop_status status_bits
 
 help_lines += "b1                A0's rtl, model, tb and cases with the B1 patches, and B1's design files, in build/b1"
 help_lines += "b1-new-runs       B1's new bench runs, which must fail on the A0 RTL and pass on B1's"

@@ -2,7 +2,7 @@
 
 c0_dir := build/c0
 c0_patches := eco/b1/rtl.patch eco/b1/model.patch eco/b1/bench.patch eco/c0/rtl.patch
-c0_cases := starvation drop_status pick_faults
+c0_cases := starvation drop_status pick_faults status_bits
 
 help_lines += "c0                A0's rtl, model, tb and cases with B1's patches and C0's, and C0's design files, in build/c0"
 

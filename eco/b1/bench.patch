@@ -1,4 +1,4 @@
-B1 stepping: pass limit in the order checks, starvation and drop status runs
+B1 stepping: pass limit in the order checks, starvation, drop status and STATUS bits runs
 
 --- a/tb/mem_port_checker.sv
 +++ b/tb/mem_port_checker.sv
@@ -131,7 +131,24 @@ B1 stepping: pass limit in the order checks, starvation and drop status runs
    longint unsigned cycle_limit = 100000;
    longint unsigned core_reset_last_cycle = 0;
    longint unsigned cfg_reset_first_cycle = 0;
-@@ -615,13 +616,20 @@
+@@ -582,10 +583,14 @@
+ 
+   // Counters and status after a pass
+   task automatic check_counters(int pass, bit aborted = 0);
+-    logic [47:0] bytes;
+-    logic [31:0] segments;
+     wait_idle(2000);
+     expect_register(REG_STATUS, expected_status(pass, aborted), "STATUS");
++    check_counts(pass, aborted);
++  endtask
++
++  task automatic check_counts(int pass, bit aborted = 0);
++    logic [47:0] bytes;
++    logic [31:0] segments;
+     segments = aborted ? 32'(u_scoreboard.segment) : expected_pass_segments(pass);
+     bytes = aborted ? 48'(u_scoreboard.bytes_done) : expected_pass_bytes(pass);
+     expect_register(REG_PASS_SEGMENTS, segments, "PASS_SEGMENTS");
+@@ -615,13 +620,20 @@
    task automatic check_interrupt(int pass, bit aborted = 0);
      logic [31:0] enable;
      logic [31:0] interrupts;
@@ -154,7 +171,7 @@ B1 stepping: pass limit in the order checks, starvation and drop status runs
      expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
      cfg_cycles(1);
      if (reg_irq !== 1'b0)
-@@ -760,7 +768,7 @@
+@@ -760,7 +772,7 @@
      reg_write(REG_CONTROL, 32'h0000_0100);
      expect_register(REG_CONTROL, 32'h0000_0100, "CONTROL strict_age");
      reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
@@ -163,7 +180,7 @@ B1 stepping: pass limit in the order checks, starvation and drop status runs
      expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS at reset");
      if (reg_irq !== 1'b0)
        fail("reg_irq high with IRQ_STATUS clear");
-@@ -836,9 +844,9 @@
+@@ -836,9 +848,9 @@
      int count;
      logic [127:0] header;
      logic [127:0] issue;
@@ -175,7 +192,7 @@ B1 stepping: pass limit in the order checks, starvation and drop status runs
      word = 1;
      for (int s = 0; s < int'(fault_words[0][63:32]); s++) begin
        header = fault_words[word++];
-@@ -1571,10 +1579,196 @@
+@@ -1571,10 +1583,424 @@
      test_each_pass();
    endtask
  
@@ -365,6 +382,234 @@ B1 stepping: pass limit in the order checks, starvation and drop status runs
 +    run_pass(0);
 +  endtask
 +
++  // STATUS bits. Each pass of the status_bits case is held with its tlast
++  // beat waiting at the port, so that the bits can be read, reset or raced
++  // against a start while the pass has not yet ended.
++  localparam int STATUS_ERROR_EDGES = 3;
++
++  longint unsigned tlast_cycle = 0;
++  longint unsigned error_beat_cycle = 0;
++  bit error_beat_seen = 0;
++
++  always @(posedge core_clk) begin
++    if (dma_tvalid && dma_tready && dma_tlast)
++      tlast_cycle = cycle;
++    for (int c = 0; c < 4; c++)
++      if (!error_beat_seen && mem_rvalid[c] && mem_rready[c] && mem_rresp[c] != RESP_OKAY) begin
++        error_beat_cycle = cycle;
++        error_beat_seen = 1;
++      end
++  end
++
++  // dma_tready follows stream_hold one edge later, so this lets exactly one
++  // beat through
++  task automatic let_one_beat();
++    stream_hold = 0;
++    @(negedge core_clk);
++    stream_hold = 1;
++    @(negedge core_clk);
++  endtask
++
++  task automatic start_held(int pass);
++    longint unsigned deadline;
++    stream_hold = 1;
++    start(pass);
++    deadline = cycle + 5000;
++    @(negedge core_clk);
++    while (dma_tvalid !== 1'b1 || dma_tlast !== 1'b1) begin
++      if (dma_tvalid === 1'b1)
++        let_one_beat();
++      else
++        @(negedge core_clk);
++      if (cycle > deadline)
++        fail($sformatf("pass %0d: no tlast beat at the port within 5000 cycles", pass));
++    end
++  endtask
++
++  task automatic end_held(bit aborted, string name);
++    stream_hold = 0;
++    wait_end(2000);
++    wait_idle(2000);
++    expect_register(REG_STATUS, aborted ? 32'hE : 32'hC, {"STATUS after ", name});
++  endtask
++
++  task automatic expect_counters_clear(string when);
++    expect_register(REG_PASS_SEGMENTS, 32'h0, {"PASS_SEGMENTS ", when});
++    expect_register(REG_PASS_BYTES_LO, 32'h0, {"PASS_BYTES_LO ", when});
++    expect_register(REG_PASS_BYTES_HI, 32'h0, {"PASS_BYTES_HI ", when});
++    for (int c = 0; c < 4; c++) begin
++      expect_register(drop_register(c), 32'h0, $sformatf("DROP_COUNT_%0d %s", c, when));
++      expect_register(malformed_register(c), 32'h0, $sformatf("MALFORMED_COUNT_%0d %s", c, when));
++      expect_register(error_register(c), 32'h0, $sformatf("ERROR_COUNT_%0d %s", c, when));
++      expect_register(bypass_register(c), 32'h0, $sformatf("BYPASS_COUNT_%0d %s", c, when));
++    end
++  endtask
++
++  // Pass 0 ends with STATUS 0xC, or 0xE with an abort taken after its
++  // tlast beat was launched. A core reset clears the bits and counters.
++  task automatic status_core_reset(bit aborted);
++    string name;
++    name = "pass 0";
++    if (aborted)
++      name = {name, " with an abort"};
++    configure(0);
++    start_held(0);
++    expect_register(REG_STATUS, 32'h5, {"STATUS with the tlast beat of ", name, " waiting"});
++    if (aborted)
++      abort_pass();
++    end_held(aborted, name);
++    check_counts(0);
++    core_reset();
++    expect_register(REG_STATUS, 32'h0, {"STATUS after a core reset that followed ", name});
++    expect_counters_clear({"after a core reset that followed ", name});
++  endtask
++
++  // A register reset keeps the bits and counters, during pass 1 and after it
++  task automatic status_cfg_reset(bit aborted);
++    string name;
++    name = "pass 1";
++    if (aborted)
++      name = {name, " with an abort"};
++    configure(1);
++    start_held(1);
++    expect_register(REG_STATUS, 32'h5, {"STATUS with the tlast beat of ", name, " waiting"});
++    if (aborted)
++      abort_pass();
++    else begin
++      cfg_reset();
++      expect_register(REG_STATUS, 32'h5, {"STATUS after a register reset during ", name});
++    end
++    end_held(aborted, name);
++    check_counts(1);
++    cfg_reset();
++    expect_register(REG_STATUS, aborted ? 32'hE : 32'hC, {"STATUS after a register reset that followed ", name});
++    check_counts(1);
++  endtask
++
++  // The start of pass 3 is performed late core edges after the edge that
++  // accepts the tlast beat of pass 2. Its address is taken early and its
++  // data held. From a cfg_clk edge B, the data is let go for the edge
++  // B + 4 and so performed on B + 6, and dma_tready rises for B + 6 - late.
++  // The start is taken only when late is 1 or more.
++  task automatic status_start_race(int late, bit aborted);
++    string name;
++    logic [1:0] response;
++    int measured;
++    name = "A";
++    if (late != 0)
++      name = $sformatf("A%s%0d", late < 0 ? "-" : "+", late < 0 ? -late : late);
++    name = {"a start on edge ", name, ", where A accepts the tlast beat of pass 2"};
++    if (aborted)
++      name = {name, " with an abort"};
++    start_held(2);
++    if (aborted)
++      abort_pass();
++    u_registers.write_data_held = 1;
++    fork
++      u_registers.write(REG_CONTROL, pass_control(3) | CONTROL_START, 4'hF, response);
++      begin
++        while (!(u_registers.write_active && u_registers.write_address_done))
++          @(posedge cfg_clk);
++        cfg_cycles(4);
++        for (int k = 0; k <= 6; k++) begin
++          @(negedge core_clk);
++          if (k == 2)
++            u_registers.write_data_held = 0;
++          if (k == 4 - late)
++            stream_hold = 0;
++        end
++      end
++      begin
++        wait_end(4000);
++        if (late > 0)
++          arm_pass(3, 0);
++      end
++    join
++    if (response !== RESP_OKAY)
++      fail($sformatf("start write of %s answered %b", name, response));
++    measured = int'(u_registers.write_accepted_cycle + 2) - int'(tlast_cycle);
++    if (measured != late)
++      fail($sformatf("%s: the start was performed %0d core edges after the tlast beat was accepted", name, measured));
++
++    if (late > 0) begin
++      expect_register(REG_STATUS, 32'h1, {"STATUS while pass 3 runs after ", name});
++      wait_end(4000);
++      check_counters(3);
++    end else begin
++      quiet_after_reset(name);
++      expect_register(REG_STATUS, aborted ? 32'hE : 32'hC, {"STATUS after ", name});
++    end
++  endtask
++
++  // A STATUS read whose address is taken STATUS_ERROR_EDGES core edges
++  // after the handshake of the error beat of pass 0 finds error set, and
++  // one taken an edge earlier finds it clear. Reads are taken only on
++  // cfg_clk edges, so the read that carries the error is delayed by none
++  // and by one cycle in turn, and each pass aims one read at a cfg_clk
++  // edge around the beat, at a distance measured in a pass before.
++  task automatic status_error_edge();
++    longint unsigned taken;
++    longint unsigned target;
++    logic [31:0] data;
++    int distance;
++    int offset;
++    bit met [2];
++    met = '{0, 0};
++    for (int parity = 0; parity < 2; parity++) begin
++      set_memory(100, 0, 1, 40, 0, 0, parity);
++      configure(0);
++      error_beat_seen = 0;
++      start(0);
++      taken = u_registers.write_accepted_cycle;
++      wait_end(2000);
++      if (!error_beat_seen)
++        fail("pass 0 ended without its error beat");
++      distance = int'(error_beat_cycle - taken);
++      check_counters(0);
++
++      for (int aim = STATUS_ERROR_EDGES - 4; aim <= STATUS_ERROR_EDGES + 3; aim++) begin
++        if ((distance + aim) % 2 != 0)
++          continue;
++        error_beat_seen = 0;
++        start(0);
++        taken = u_registers.write_accepted_cycle;
++        target = taken + longint'(distance + aim);
++        while (cycle < target - 2)
++          @(posedge cfg_clk);
++        reg_read(REG_STATUS, data);
++        wait_end(2000);
++        if (!error_beat_seen)
++          fail("pass 0 ended without its error beat");
++        offset = int'(u_registers.read_accepted_cycle) - int'(error_beat_cycle);
++        $display("STATUS read %0d core edges after the error beat: %h", offset, data);
++        if (data[2] !== (offset >= STATUS_ERROR_EDGES))
++          fail($sformatf("STATUS.error is %b in a read taken %0d core edges after the handshake of the error beat",
++                         data[2], offset));
++        if (offset == STATUS_ERROR_EDGES - 1)
++          met[0] = 1;
++        if (offset == STATUS_ERROR_EDGES)
++          met[1] = 1;
++        check_counters(0);
++      end
++    end
++    if (!met[0] || !met[1])
++      fail("STATUS.error: no read was taken on each side of the edge that sets it");
++    quiet_traffic();
++  endtask
++
++  task automatic test_status_bits();
++    quiet_traffic();
++    status_core_reset(0);
++    status_core_reset(1);
++    status_cfg_reset(0);
++    status_cfg_reset(1);
++    configure(2);
++    for (int late = -2; late <= 3; late++)
++      status_start_race(late, 0);
++    status_start_race(1, 1);
++    status_error_edge();
++  endtask
++
    // Case file
 -  task automatic load_case();
 +  task automatic load_case(string name);
@@ -374,7 +619,7 @@ B1 stepping: pass limit in the order checks, starvation and drop status runs
      $readmemh(path, case_words);
      if (case_words[0][127:96] !== CASE_MAGIC || case_words[0][95:64] !== CASE_VERSION)
        fail($sformatf("%s is missing or not a case file of this testbench (first word %h)", path, case_words[0]));
-@@ -1586,10 +1780,12 @@
+@@ -1586,10 +2012,12 @@
      longint unsigned seed_value;
      if (!$value$plusargs("test=%s", test))
        test = "workload";
@@ -388,7 +633,7 @@ B1 stepping: pass limit in the order checks, starvation and drop status runs
      quiet_traffic();
      power_up_reset();
  
-@@ -1597,10 +1793,12 @@
+@@ -1597,10 +2025,13 @@
        "workload":     begin cycle_limit = 120000; test_workload(); end
        "large":        begin cycle_limit = 120000; test_large(); end
        "single":       begin cycle_limit = 100000; test_single(); end
@@ -396,16 +641,60 @@ B1 stepping: pass limit in the order checks, starvation and drop status runs
 +      "drops":        begin cycle_limit = 260000; test_drops(); load_case("drop_status"); test_drop_status(); end
 +      "starvation":   begin cycle_limit = 100000; test_starvation(); end
 +      "drop_status":  begin cycle_limit = 60000; test_drop_status(); end
++      "status_bits":  begin cycle_limit = 60000; test_status_bits(); end
        "malformed":    begin cycle_limit = 100000; moderate_traffic(); test_each_pass(); end
-       "errors":       begin cycle_limit = 100000; test_errors(); end
+-      "errors":       begin cycle_limit = 100000; test_errors(); end
 -      "backpressure": begin cycle_limit = 300000; test_backpressure(); end
++      "errors":       begin cycle_limit = 160000; test_errors(); load_case("status_bits"); test_status_bits(); end
 +      "backpressure": begin cycle_limit = 360000; test_backpressure(); load_case("starvation"); test_starvation(); end
        "abort":        begin cycle_limit = 150000; test_abort(); end
        "core_reset":   begin cycle_limit = 100000; test_core_reset(); end
        "cfg_reset":    begin cycle_limit = 100000; test_cfg_reset(); end
+--- a/tb/reg_master.sv
++++ b/tb/reg_master.sv
+@@ -59,6 +59,9 @@
+   longint unsigned write_deadline = 0;
+   longint unsigned write_accepted_cycle = 0;
+   int writes_done = 0;
++  // Keeps wvalid low while set, so a test can perform a write on an edge
++  // of its choosing once the address has been taken
++  bit write_data_held = 0;
+   bit read_busy = 0;
+   bit read_posted = 0;
+   bit read_active = 0;
+@@ -68,6 +71,7 @@
+   logic [1:0] read_response;
+   bit read_abandoned = 0;
+   longint unsigned read_deadline = 0;
++  longint unsigned read_accepted_cycle = 0;
+ 
+   function automatic int unsigned random_below(int unsigned limit);
+     random_state = random_step(random_state);
+@@ -162,7 +166,7 @@
+     end
+     awvalid = write_active && !write_responding && !write_address_done && write_address_wait == 0;
+     awaddr = write_address;
+-    wvalid = write_active && !write_responding && !write_data_done && write_data_wait == 0;
++    wvalid = write_active && !write_responding && !write_data_done && write_data_wait == 0 && !write_data_held;
+     wdata = write_data;
+     wstrb = write_strobe;
+     bready = write_responding && random_below(4) != 0;
+@@ -251,9 +255,10 @@
+     if (read_active && !read_responding) begin
+       if (!rst_n)
+         end_read();
+-      else if (arvalid && arready)
++      else if (arvalid && arready) begin
++        read_accepted_cycle = cycle;
+         read_responding = 1;
+-      else if (cycle > read_deadline)
++      end else if (cycle > read_deadline)
+         fail($sformatf("register read of %h not accepted in 20000 cycles", read_address));
+     end else if (read_active) begin
+       if (!rst_n)
 --- a/tests/cases/make_cases.py
 +++ b/tests/cases/make_cases.py
-@@ -861,6 +861,45 @@
+@@ -861,6 +861,88 @@
      return case
  
  
@@ -448,10 +737,53 @@ B1 stepping: pass limit in the order checks, starvation and drop status runs
 +    return case
 +
 +
++def status_bits(rng):
++    """STATUS bits around resets and a start right after the end of a pass.
++    Pass 0 reads channel 1 alone, with one beat in error. Pass 1 is a
++    single-channel pass of channel 2 whose first and last segments each
++    have a beat in error. Pass 2 merges three to six segments a channel,
++    each with one beat in error, and pass 3 reads the same indexes with
++    no error."""
++    case = Case("status_bits")
++    bases = [case.next_index_base(c) for c in range(model.CHANNELS)]
++    bases[1] = 0x3000
++    indexes = {1: [descriptor(100, 0x0010_0000, 64, 1), descriptor(200, 0x0010_1000, 64, 1)]}
++    number = case.add_pass(indexes, error_beats=[(1, 0x0010_1010)], index_bases=bases)
++    result = case.passes[number]["result"]
++    assert result.status_error and result.last_error and result.pass_segments == 2, result
++
++    layout = Layout(0x0020_0000)
++    entries = [descriptor(1000 + 100 * k, layout.place(2, 64), 64, 2) for k in range(3)]
++    first = model.decode_descriptor(entries[0].to_bytes(16, "little"))[1]
++    last = model.decode_descriptor(entries[-1].to_bytes(16, "little"))[1]
++    number = case.add_pass({2: entries}, single=True, channel=2, error_beats=[(2, first + 16), (2, last + 48)])
++    result = case.passes[number]["result"]
++    assert result.status_error and result.last_error and result.errors == [0, 0, 2, 0], result
++
++    indexes = {c: [] for c in range(model.CHANNELS)}
++    error_beats = []
++    ts = 5000
++    for k in range(6):
++        for channel in range(model.CHANNELS):
++            if k < 3 + channel:
++                addr = layout.place(channel, 64)
++                ts += rng.randrange(1, 100)
++                indexes[channel].append(descriptor(ts, addr, 64, channel))
++                error_beats.append((channel, addr + 16 * (len(error_beats) % 4)))
++    number = case.add_pass(indexes, error_beats=error_beats)
++    result = case.passes[number]["result"]
++    assert all(s["error"] for s in result.segments) and result.pass_segments == 18, result
++    bases = case.passes[number]["bases"]
++    number = case.add_pass(indexes, index_bases=bases)
++    result = case.passes[number]["result"]
++    assert not result.status_error and not result.last_error and result.pass_segments == 18, result
++    return case
++
++
  class PickFaults:
      """Orders of read issues that break the scheduler's pick rule, which the
      testbench feeds to its order checks to see each of them fire. A
-@@ -907,13 +946,18 @@
+@@ -907,13 +989,18 @@
      issues += [(k, page_of(15, 1) if k == 5 else page_of(k, 0x100 + k)) for k in range(1, 16)]
      faults.add(PickFaults.FAULT, issues, full_queue=True)
  
@@ -467,7 +799,7 @@ B1 stepping: pass limit in the order checks, starvation and drop status runs
  CASE_BUILDERS = [workload, large, single, drops, malformed, errors, backpressure, abort,
 -                 core_reset, cfg_reset, both_resets, timestamps, pick_faults]
 +                 core_reset, cfg_reset, both_resets, timestamps, pick_faults,
-+                 starvation, drop_status]
++                 starvation, drop_status, status_bits]
  
  
  def main():

@@ -1,4 +1,4 @@
-B1 stepping: pass limit in the read scheduler, drop status bit in the register block
+B1 stepping: pass limit in the read scheduler, drop status bit in the register block, STATUS bits of the pass kept in readout_ctrl on core_clk
 
 --- a/rtl/read_scheduler.sv
 +++ b/rtl/read_scheduler.sv
@@ -65,15 +65,81 @@ B1 stepping: pass limit in the read scheduler, drop status bit in the register b
          queued_q      <= '0;
 --- a/rtl/readout_ctrl.sv
 +++ b/rtl/readout_ctrl.sv
-@@ -57,6 +57,7 @@
+@@ -2,9 +2,9 @@
+ // register block and starts the participating slices and the formatter. An
+ // abort stops them, waits until those slices are quiet and the formatter is
+ // idle, and then flushes every partition, after which the formatter ends the
+-// stream. The counters live here and are read over the synchronous path
+-// between the two clocks, while the end of a pass and read errors are held
+-// as events for the register block.
++// stream. The counters and the STATUS bits of the pass live here and are
++// read over the synchronous path between the two clocks, while the end of
++// a pass and read errors are also held as events for the interrupts.
+ module readout_ctrl
+   import readout_pkg::*;
+ (
+@@ -56,7 +56,9 @@
+   output logic                                  done_hold,
    output logic                                  end_aborted,
    output logic                                  end_last_error,
++  output logic                                  pass_error,
    output logic                                  error_hold,
 +  output logic                                  drop_hold,
    output logic [CHANNELS-1:0][31:0]             drop_count,
    output logic [CHANNELS-1:0][31:0]             malformed_count,
    output logic [CHANNELS-1:0][31:0]             error_count,
-@@ -254,6 +255,15 @@
+@@ -210,24 +212,34 @@
+     end
+   end
+ 
+-  // End-of-pass status
+-  // The flags of a finished pass stay in place until the next pass ends, so
+-  // they are stable whenever done_hold is sampled.
++  // STATUS bits of the pass
++  // STATUS.aborted and STATUS.last_error are set when the pass ends and
++  // STATUS.error by a read error event. The start that readout_ctrl takes
++  // clears all three, and so does the core reset. A start is taken only
++  // when idle and a pass ends only when busy, so the two never meet.
++  assign error_event = |slice_read_error;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       abort_taken <= 1'b0;
+       pass_last_error <= 1'b0;
+       end_aborted <= 1'b0;
+       end_last_error <= 1'b0;
++      pass_error <= 1'b0;
+     end else begin
+       if (start_take) begin
+         abort_taken <= 1'b0;
+         pass_last_error <= 1'b0;
++        end_aborted <= 1'b0;
++        end_last_error <= 1'b0;
++        pass_error <= 1'b0;
+       end else begin
+         if (abort_take)
+           abort_taken <= 1'b1;
+         if (seg_valid)
+           pass_last_error <= seg_error;
++        if (error_event)
++          pass_error <= 1'b1;
+       end
+       if (pass_end) begin
+         end_aborted <= abort_taken | abort_take;
+@@ -236,10 +248,8 @@
+     end
+   end
+ 
+-  // Events for the register block, held for two core cycles so that exactly
+-  // one cfg_clk edge samples each of them
+-  assign error_event = |slice_read_error;
+-
++  // Events for the interrupts, held for two core cycles so that exactly one
++  // cfg_clk edge samples each of them
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       done_pulse <= 1'b0;
+@@ -254,6 +264,15 @@
      end
    end
  
@@ -91,25 +157,31 @@ B1 stepping: pass limit in the read scheduler, drop status bit in the register b
    // from here, so each is registered beside its counter before it reaches
 --- a/rtl/readout_top.sv
 +++ b/rtl/readout_top.sv
-@@ -227,6 +227,7 @@
+@@ -226,7 +226,9 @@
+   logic                                  done_hold;
    logic                                  end_aborted;
    logic                                  end_last_error;
++  logic                                  pass_error;
    logic                                  error_hold;
 +  logic                                  drop_hold;
    logic [CHANNELS-1:0][31:0]             drop_count;
    logic [CHANNELS-1:0][31:0]             malformed_count;
    logic [CHANNELS-1:0][31:0]             error_count;
-@@ -672,6 +673,7 @@
+@@ -671,7 +673,9 @@
+     .done_hold        (done_hold),
      .end_aborted      (end_aborted),
      .end_last_error   (end_last_error),
++    .pass_error       (pass_error),
      .error_hold       (error_hold),
 +    .drop_hold        (drop_hold),
      .drop_count       (drop_count),
      .malformed_count  (malformed_count),
      .error_count      (error_count),
-@@ -738,6 +740,7 @@
+@@ -737,7 +741,9 @@
+     .done_hold       (done_hold),
      .end_aborted     (end_aborted),
      .end_last_error  (end_last_error),
++    .pass_error      (pass_error),
      .error_hold      (error_hold),
 +    .drop_hold       (drop_hold),
      .drop_count      (drop_count),
@@ -117,29 +189,37 @@ B1 stepping: pass limit in the read scheduler, drop status bit in the register b
      .error_count     (error_count),
 --- a/rtl/reg_block.sv
 +++ b/rtl/reg_block.sv
-@@ -2,8 +2,8 @@
+@@ -1,9 +1,9 @@
+ // Register block on cfg_clk. Writes come from the port stage one at a time
  // with byte strobes, and the read mux answers the address that the port
- // stage holds. The counters and busy are read from readout_ctrl on core_clk
- // over a path timed in one core period, which ends at the port stage's read
+-// stage holds. The counters and busy are read from readout_ctrl on core_clk
+-// over a path timed in one core period, which ends at the port stage's read
 -// data register. End-of-pass and read error events from core_clk set the
 -// status and interrupt bits here.
-+// data register. End-of-pass, read error and window drop events from
-+// core_clk set the status and interrupt bits here.
++// stage holds. The counters, busy and the other STATUS bits are read from
++// readout_ctrl on core_clk over a path timed in one core period, which ends
++// at the port stage's read data register. End-of-pass, read error and
++// window drop events from core_clk set the interrupt bits here.
  module reg_block
    import readout_pkg::*;
  (
-@@ -36,6 +36,7 @@
+@@ -35,7 +35,9 @@
+   input  logic                                  done_hold,
    input  logic                                  end_aborted,
    input  logic                                  end_last_error,
++  input  logic                                  pass_error,
    input  logic                                  error_hold,
 +  input  logic                                  drop_hold,
    input  logic [CHANNELS-1:0][31:0]             drop_count,
    input  logic [CHANNELS-1:0][31:0]             malformed_count,
    input  logic [CHANNELS-1:0][31:0]             error_count,
-@@ -60,9 +61,9 @@
-   logic                aborted;
-   logic                error;
-   logic                last_error;
+@@ -57,12 +59,9 @@
+   logic                irq_enable_write;
+   logic [CHANNELS-1:0] base_write;
+   logic [CHANNELS-1:0] count_write;
+-  logic                aborted;
+-  logic                error;
+-  logic                last_error;
 -  logic [1:0]          irq_status;
 -  logic [1:0]          irq_enable;
 -  logic [1:0]          irq_clear;
@@ -149,7 +229,7 @@ B1 stepping: pass limit in the read scheduler, drop status bit in the register b
    logic [1:0]          index_channel;
    logic [31:0]         control_value;
    logic [31:0]         status_value;
-@@ -94,8 +95,8 @@
+@@ -94,8 +93,8 @@
    end
  
    // Control, commands and interrupts
@@ -160,7 +240,7 @@ B1 stepping: pass limit in the read scheduler, drop status bit in the register b
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -117,8 +118,8 @@
+@@ -117,34 +116,12 @@
        if (control_write & write_strb[1])
          strict_age <= write_data[8];
        if (irq_enable_write & write_strb[0])
@@ -171,7 +251,42 @@ B1 stepping: pass limit in the read scheduler, drop status bit in the register b
        irq <= |(irq_status & irq_enable);
      end
    end
-@@ -205,8 +206,8 @@
+ 
+-  // Status of the last pass
+-  // A start that readout_ctrl will take clears them. An event sampled on the
+-  // same edge belongs to the pass before, so the clear wins.
+-  always_ff @(posedge clk) begin
+-    if (!rst_n) begin
+-      aborted <= 1'b0;
+-      error <= 1'b0;
+-      last_error <= 1'b0;
+-    end else if (start_write && !busy) begin
+-      aborted <= 1'b0;
+-      error <= 1'b0;
+-      last_error <= 1'b0;
+-    end else begin
+-      if (done_hold) begin
+-        aborted <= end_aborted;
+-        last_error <= end_last_error;
+-      end
+-      if (error_hold)
+-        error <= 1'b1;
+-    end
+-  end
+-
+   // Index registers, one clock gate per byte
+   for (genvar n = 0; n < CHANNELS; n++) begin : g_index
+     for (genvar b = 1; b < 4; b++) begin : g_base_byte
+@@ -195,7 +172,7 @@
+   // group less one.
+   assign index_channel = read_addr[5:4] - 2'd1;
+   assign control_value = {23'b0, strict_age, 2'b0, channel, 1'b0, single, 2'b0};
+-  assign status_value = {28'b0, last_error, error, aborted, busy};
++  assign status_value = {28'b0, end_last_error, pass_error, end_aborted, busy};
+   assign read_error = unmapped(read_addr);
+ 
+   always_comb begin
+@@ -205,8 +182,8 @@
          case (read_addr[3:2])
            2'd0: read_data = control_value;
            2'd1: read_data = status_value;
