@@ -4,6 +4,9 @@
 
 B1_DIR ?= build/b1
 B1_LEVELS := bank_slice readout_top
+# The formatter's logic is A0's in B1. Its ECO only puts scan_en's pins
+# behind spare buffers (eco_enable_hold), so it has no patch.
+B1_ECO_LEVELS := $(B1_LEVELS) formatter
 B1_SPARE_GATES := NAND2x2 NOR2x2 AOI22x1 OAI22x1 AOI21x1 OAI21x1 XOR2x1 INVx4 BUFx4
 B1_KIT_SS_LIBS = $(filter-out %_250407.lib.gz,$(call layout_corner_libs,SS))
 
@@ -15,10 +18,14 @@ help_lines += "b1-timing-LEVEL   setup and hold of the B1 LEVEL at SS and FF, bo
 help_lines += "b1-layout-report-LEVEL  the layout report on the B1 DEF of LEVEL"
 help_lines += "b1-views          LEF and Liberty views of the B1 bank slice for the B1 top"
 help_lines += "b1-views-readout_top  LEF and Liberty views of the B1 top for hand-off"
+help_lines += "b1-formatter      B1's ECO on the routed A0 formatter to GDS in build/b1/formatter/final"
+help_lines += "b1-views-formatter  LEF and Liberty views of the B1 formatter for the B1 and C0 tops"
+help_lines += "b1-eqcheck-formatter  the B1 formatter's netlist proved equal to the formatter's RTL"
 
 .PHONY: $(addprefix b1-,$(B1_LEVELS)) $(addprefix b1-synth-,$(B1_LEVELS)) $(addprefix b1-eqcheck-,$(B1_LEVELS)) \
   $(addprefix b1-scan-,$(B1_LEVELS)) $(addprefix b1-timing-,$(B1_LEVELS)) \
-  $(addprefix b1-layout-report-,$(B1_LEVELS)) b1-views b1-views-readout_top
+  $(addprefix b1-layout-report-,$(B1_LEVELS)) b1-views b1-views-readout_top b1-formatter b1-views-formatter \
+  b1-eqcheck-formatter
 
 .NOTINTERMEDIATE: $(B1_DIR)/%/eco/nets.tcl $(B1_DIR)/%/eco/logic.v $(B1_DIR)/%/synth/synth.v \
   $(B1_DIR)/%/eqcheck/status $(B1_DIR)/%/stamp/synth.sha256 $(B1_DIR)/%/stamp/nets.sha256 \
@@ -92,20 +99,20 @@ $(B1_DIR)/%/eco/logic.v: $(B1_DIR)/%/stamp/logic.sha256
 # The ECO on A0's routed database, then A0's own finishing steps (fill,
 # final report and the GDS merge) in a route folder of its own. The top
 # takes the B1 slice's views and GDS in place of A0's.
-b1_flow_readout_top = PARTITION_VIEWS="$(CURDIR)/$(B1_DIR)/bank_slice/views/bank_slice $(CURDIR)/build/formatter/views/formatter" \
-  ADDITIONAL_GDS="$(CURDIR)/$(B1_DIR)/bank_slice/final/final.gds $(CURDIR)/build/formatter/final/final.gds"
-b1_inputs_readout_top = $(B1_DIR)/bank_slice/final/final.gds $(B1_DIR)/bank_slice/views/bank_slice.lef \
-  $(foreach pair,$(LAYOUT_CORNERS),$(B1_DIR)/bank_slice/views/bank_slice_$(firstword $(subst :, ,$(pair))).lib)
+b1_flow_readout_top = PARTITION_VIEWS="$(CURDIR)/$(B1_DIR)/bank_slice/views/bank_slice $(CURDIR)/$(B1_DIR)/formatter/views/formatter" \
+  ADDITIONAL_GDS="$(CURDIR)/$(B1_DIR)/bank_slice/final/final.gds $(CURDIR)/$(B1_DIR)/formatter/final/final.gds"
+b1_inputs_readout_top = $(foreach level,bank_slice formatter,$(B1_DIR)/$(level)/final/final.gds \
+  $(B1_DIR)/$(level)/views/$(level).lef \
+  $(foreach pair,$(LAYOUT_CORNERS),$(B1_DIR)/$(level)/views/$(level)_$(firstword $(subst :, ,$(pair))).lib))
 b1_script_bank_slice := eco/b1_slice.tcl
 b1_script_readout_top := eco/b1_top.tcl
+b1_script_formatter := eco/b1_formatter.tcl
+b1_patch_files = $(if $(filter formatter,$(1)),,$(B1_DIR)/$(1)/eco/logic.v $(B1_DIR)/$(1)/eco/nets.tcl)
 b1_results = $(B1_DIR)/$(1)/route/results/asap7/$(1)/base
 
-# What the ECO and its finishing steps read besides the stages before it.
-# The top also reads the formatter's A0 views and GDS.
+# What the ECO and its finishing steps read besides the stages before it
 b1_eco_files = eco/eco_map.tcl flow/eco_procs.tcl flow/route.mk flow/common.mk flow/$(1)/config.mk flow/finish.tcl \
   flow/constraints.sdc $($(1)_SDC) $(wildcard constraints/$(1).budgets.sdc) scripts/gds_stamp.py $(LAYOUT_TOOL)
-b1_a0_inputs_readout_top = build/formatter/views/formatter.lef build/formatter/final/final.gds \
-  $(foreach pair,$(LAYOUT_CORNERS),build/formatter/views/formatter_$(firstword $(subst :, ,$(pair))).lib)
 
 define b1_flow
 	@$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -119,14 +126,14 @@ define b1_flow
 endef
 
 define b1_level
-$(B1_DIR)/$(1)/stamp/eco.sha256: FORCE $(B1_DIR)/$(1)/a0.sha256 $(B1_DIR)/$(1)/eco/logic.v $$(b1_inputs_$(1))
-	+$$(call b1_stamp,$$@,$(B1_DIR)/$(1)/a0.sha256 $(B1_DIR)/$(1)/eco/logic.v $(B1_DIR)/$(1)/eco/nets.tcl \
-	  $$(b1_script_$(1)) $$(call b1_eco_files,$(1)) $$(b1_inputs_$(1)) $$(b1_a0_inputs_$(1)),$(1),$(B1_DIR)/$(1)/final/final.def)
+$(B1_DIR)/$(1)/stamp/eco.sha256: FORCE $(B1_DIR)/$(1)/a0.sha256 $$(call b1_patch_files,$(1)) $$(b1_inputs_$(1))
+	+$$(call b1_stamp,$$@,$(B1_DIR)/$(1)/a0.sha256 $$(call b1_patch_files,$(1)) \
+	  $$(b1_script_$(1)) $$(call b1_eco_files,$(1)) $$(b1_inputs_$(1)),$(1),$(B1_DIR)/$(1)/final/final.def)
 
 $(B1_DIR)/$(1)/final/final.def: $(B1_DIR)/$(1)/stamp/eco.sha256
 	@echo "B1 ECO of $(1) on A0's routed database"
 	@rm -rf $(B1_DIR)/$(1)/route $(B1_DIR)/$(1)/final
-	@mkdir -p $$(call b1_results,$(1)) $(B1_DIR)/$(1)/final
+	@mkdir -p $$(call b1_results,$(1)) $(B1_DIR)/$(1)/final $(B1_DIR)/$(1)/eco
 	@cp build/$(1)/final/final.def $(B1_DIR)/$(1)/start.def
 	@cp build/$(1)/final/final.odb $$(call b1_results,$(1))/b1_a0.odb
 	@cp flow/constraints.sdc $$(call b1_results,$(1))/b1_a0.sdc
@@ -152,13 +159,13 @@ $(B1_DIR)/$(1)/final/final.v $(B1_DIR)/$(1)/final/final.gds $(B1_DIR)/$(1)/final
 
 b1-$(1): $(B1_DIR)/$(1)/final/final.def
 endef
-$(foreach level,$(B1_LEVELS),$(eval $(call b1_level,$(level))))
+$(foreach level,$(B1_ECO_LEVELS),$(eval $(call b1_level,$(level))))
 
 # Views of the B1 levels, as layout.mk writes A0's: a LEF with the slow
 # view, and a Liberty view per corner, each in a session of its own. The
 # top's views take the B1 slice's and the formatter's own.
-b1_view_lefs_readout_top = $(B1_DIR)/bank_slice/views/bank_slice.lef build/formatter/views/formatter.lef
-b1_view_libs_readout_top = $(B1_DIR)/bank_slice/views/bank_slice_$(1).lib build/formatter/views/formatter_$(1).lib
+b1_view_lefs_readout_top = $(B1_DIR)/bank_slice/views/bank_slice.lef $(B1_DIR)/formatter/views/formatter.lef
+b1_view_libs_readout_top = $(B1_DIR)/bank_slice/views/bank_slice_$(1).lib $(B1_DIR)/formatter/views/formatter_$(1).lib
 
 define b1_view
 $(B1_DIR)/$(1)/stamp/views_$(2).sha256: FORCE $(B1_DIR)/$(1)/final/final.def \
@@ -178,14 +185,15 @@ $(B1_DIR)/$(1)/views/$(1)_$(2).lib: $(B1_DIR)/$(1)/stamp/views_$(2).sha256
 	  $$(if $$(filter slow,$(2)),ABSTRACT_LEF=$(B1_DIR)/$(1)/views/$(1).lef) \
 	  $$(LAYOUT_RUN) flow/abstract.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 endef
-$(foreach level,$(B1_LEVELS),$(foreach pair,$(LAYOUT_CORNERS),$(eval \
+$(foreach level,$(B1_ECO_LEVELS),$(foreach pair,$(LAYOUT_CORNERS),$(eval \
   $(call b1_view,$(level),$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))))
-$(foreach level,$(B1_LEVELS),$(eval $(B1_DIR)/$(level)/views/$(level).lef: $(B1_DIR)/$(level)/views/$(level)_slow.lib))
+$(foreach level,$(B1_ECO_LEVELS),$(eval $(B1_DIR)/$(level)/views/$(level).lef: $(B1_DIR)/$(level)/views/$(level)_slow.lib))
 
 b1_views = $(B1_DIR)/$(1)/views/$(1).lef \
   $(foreach pair,$(LAYOUT_CORNERS),$(B1_DIR)/$(1)/views/$(1)_$(firstword $(subst :, ,$(pair))).lib)
 b1-views: $(call b1_views,bank_slice)
 b1-views-readout_top: $(call b1_views,readout_top)
+b1-views-formatter: $(call b1_views,formatter)
 
 # Equivalence of the ECO netlist with B1's patched RTL, as flow.mk proves
 # A0's, with scan_en held low and the scan outputs taken off both sides.
@@ -246,9 +254,16 @@ $(B1_DIR)/%/eqcheck/status: $(B1_DIR)/%/stamp/eqcheck.sha256
 
 $(addprefix b1-eqcheck-,$(B1_LEVELS)): b1-eqcheck-%: $(B1_DIR)/%/eqcheck/status
 
+# The formatter's netlist against the formatter's RTL, with A0's stages as
+# hints, proved as it is: the ECO adds no register
+b1-eqcheck-formatter: $(B1_DIR)/formatter/final/final.v
+	$(call b1_eqcheck,formatter,$(B1_DIR)/formatter/eqcheck,$(call rtl_files,formatter),build/formatter/synth/stages,$<)
+	@if [ "$$(cat $(B1_DIR)/formatter/eqcheck/status)" != 0 ]; then \
+	    echo "eqcheck of B1's formatter exited $$(cat $(B1_DIR)/formatter/eqcheck/status)"; exit 1; fi
+
 # Scan shift through the B1 netlists. The top's chains run through the B1
 # slices' netlists.
-b1_scan_blocks_readout_top := $(B1_DIR)/bank_slice/final/final.v build/formatter/final/final.v
+b1_scan_blocks_readout_top := $(B1_DIR)/bank_slice/final/final.v $(B1_DIR)/formatter/final/final.v
 
 $(addprefix b1-scan-,$(B1_LEVELS)): b1-scan-%: $(B1_DIR)/%/final/final.v
 	$(call scan_run,$*,$(B1_DIR)/scan/$*,$< $(b1_scan_blocks_$*))
@@ -259,9 +274,9 @@ $(addprefix b1-scan-,$(B1_LEVELS)): b1-scan-%: $(B1_DIR)/%/final/final.v
 b1_timing_netlists_bank_slice = $(B1_DIR)/bank_slice/final/final.v
 b1_timing_spefs_bank_slice = $(B1_DIR)/bank_slice/final/final.spef
 b1_timing_netlists_readout_top = $(B1_DIR)/readout_top/final/final.v $(B1_DIR)/bank_slice/final/final.v \
-  build/formatter/final/final.v
+  $(B1_DIR)/formatter/final/final.v
 b1_timing_spefs_readout_top = $(B1_DIR)/readout_top/final/final.spef \
-  $(foreach bank,0 1 2 3,u_bank$(bank)=$(B1_DIR)/bank_slice/final/final.spef) u_formatter=build/formatter/final/final.spef
+  $(foreach bank,0 1 2 3,u_bank$(bank)=$(B1_DIR)/bank_slice/final/final.spef) u_formatter=$(B1_DIR)/formatter/final/final.spef
 
 define b1_timing_session
 	@echo "timing of B1's $(1) at $(2), $(3) mode"
@@ -289,12 +304,13 @@ $(addprefix b1-timing-,$(B1_LEVELS)): b1-timing-%: $(B1_DIR)/%/final/final.def
 
 # The clock report on B1's netlists and parasitics, as sign-off's runs of
 # the B1 levels export them, into build/b1/clocks/LEVEL. The B1 top links
-# the B1 slices and A0's formatter.
+# the B1 slices and the B1 formatter.
 help_lines += "b1-clock-report-LEVEL  insertion delay, skew and clock slew of the B1 LEVEL into build/b1/clocks/LEVEL"
 .PHONY: $(addprefix b1-clock-report-,$(B1_LEVELS))
 $(addprefix b1-clock-report-,$(B1_LEVELS)): b1-clock-report-%:
 	@$(MAKE) --no-print-directory clock-report-$* TIMING_OUT=$(B1_DIR)/clocks \
-	  TIMING_SIGNOFF_bank_slice=build/signoff/bank_slice_b1 TIMING_SIGNOFF_readout_top=build/signoff/readout_top_b1
+	  TIMING_SIGNOFF_bank_slice=build/signoff/bank_slice_b1 TIMING_SIGNOFF_readout_top=build/signoff/readout_top_b1 \
+	  TIMING_SIGNOFF_formatter=build/signoff/formatter_b1
 
 # The layout report on the B1 DEFs, with A0's starting DEF, since the ECO
 # starts where A0 ended

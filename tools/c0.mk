@@ -61,12 +61,12 @@ c0_SDC_readout_top ?= constraints/readout_top.func.sdc
 C0_PLACE_FILES := $(wildcard flow/c0/place_*.tcl) flow/c0/report_place.tcl
 C0_CTS_FILES := flow/c0/pre_cts.tcl flow/c0/scan_leaves.tcl flow/c0/post_cts.tcl flow/c0/clock_check.tcl
 
-# The top reads C0's slice and A0's formatter: their abstracts, timing
+# The top reads C0's slice and B1's formatter: their abstracts, timing
 # views and GDS. Its config.mk takes them from PARTITION_VIEWS and
-# C0_PARTITION_GDS. A0's formatter files are only read here, never made:
+# C0_PARTITION_GDS. B1's formatter files are only read here, never made:
 # their content enters the hashes, and a missing one stops the stage.
-c0_partition_views := $(C0_BUILD)/bank_slice/views/bank_slice build/formatter/views/formatter
-c0_partition_gds := $(C0_BUILD)/bank_slice/final/final.gds build/formatter/final/final.gds
+c0_partition_views := $(C0_BUILD)/bank_slice/views/bank_slice build/b1/formatter/views/formatter
+c0_partition_gds := $(C0_BUILD)/bank_slice/final/final.gds build/b1/formatter/final/final.gds
 c0_VIEW_LEFS_readout_top := $(addsuffix .lef,$(c0_partition_views))
 c0_VIEW_LIBS_readout_top := $(foreach view,$(c0_partition_views),$(foreach corner,slow fast typical,$(view)_$(corner).lib))
 c0_view_libs = $(if $(filter readout_top,$(1)),$(addsuffix _$(2).lib,$(c0_partition_views)))

@@ -1,5 +1,5 @@
 # The project's own checks on the C0 revision of the bank slice and the
-# top, with A0's formatter, by the rules of A0's and B1's checks
+# top, with B1's formatter, by the rules of A0's and B1's checks
 
 C0_DIR ?= build/c0
 C0_CHECK_LEVELS := bank_slice readout_top
@@ -23,7 +23,7 @@ c0_check_rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.l
 C0_GATED_SRAMS := fakeram_256x128
 
 help_lines += "c0-eqcheck-LEVEL  C0's final netlist of LEVEL (bank_slice, readout_top) proved equal to C0's RTL"
-help_lines += "c0-scan-LEVEL     scan shift through every chain of C0's LEVEL, the top through C0's slices and A0's formatter"
+help_lines += "c0-scan-LEVEL     scan shift through every chain of C0's LEVEL, the top through C0's slices and B1's formatter"
 help_lines += "c0-xcheck-rtl-LEVEL  the reset check on C0's RTL of LEVEL"
 help_lines += "c0-xcheck-gate-LEVEL the reset check on C0's final netlist of LEVEL"
 help_lines += "c0-layout-report-LEVEL  the layout report on C0's LEVEL, from its own starting DEF"
@@ -51,9 +51,9 @@ $(C0_OUT)/eqcheck/%/status: $(C0_OUT)/eqcheck/stamp/%.sha256
 
 $(addprefix c0-eqcheck-,$(C0_CHECK_LEVELS)): c0-eqcheck-%: $(C0_OUT)/eqcheck/%/status
 
-# Scan shift. The top's 16 chains run through C0's slices and A0's
+# Scan shift. The top's 16 chains run through C0's slices and B1's
 # formatter.
-c0_scan_blocks_readout_top = $(C0_CHECK_NETLIST_bank_slice) build/formatter/final/final.v
+c0_scan_blocks_readout_top = $(C0_CHECK_NETLIST_bank_slice) build/b1/formatter/final/final.v
 
 $(addprefix c0-scan-,$(C0_CHECK_LEVELS)): c0-scan-%:
 	$(call scan_run,$*,$(C0_OUT)/scan/$*,$(C0_CHECK_NETLIST_$*) $(c0_scan_blocks_$*))
@@ -80,8 +80,8 @@ $(addprefix c0-xcheck-gate-,$(C0_CHECK_LEVELS)): c0-xcheck-gate-%:
 
 # Layout report on C0's finished DEF, its starting utilization from C0's
 # own database before global placement. The top places C0's slice
-# abstract and A0's formatter.
-c0_layout_views_readout_top = $(C0_CHECK_VIEW_LEF_bank_slice) build/formatter/views/formatter.lef
+# abstract and B1's formatter.
+c0_layout_views_readout_top = $(C0_CHECK_VIEW_LEF_bank_slice) build/b1/formatter/views/formatter.lef
 c0_floorplan = $(firstword $(wildcard flow/c0/readout_top/floorplan.tcl) flow/readout_top/floorplan.tcl)
 
 $(addprefix c0-layout-report-,$(C0_CHECK_LEVELS)): c0-layout-report-%:
@@ -96,13 +96,14 @@ $(addprefix c0-layout-report-,$(C0_CHECK_LEVELS)): c0-layout-report-%:
 $(addprefix c0-clock-report-,$(C0_CHECK_LEVELS)): c0-clock-report-%:
 	@$(MAKE) --no-print-directory clock-report-$* TIMING_OUT=$(C0_OUT)/clocks \
 	  TIMING_SIGNOFF_bank_slice=$(C0_CHECK_SIGNOFF_bank_slice) TIMING_SIGNOFF_readout_top=$(C0_CHECK_SIGNOFF_readout_top) \
-	  CLOCK_CORNERS="TT FF" CLOCK_GATED_SRAMS=$(C0_GATED_SRAMS)
+	  TIMING_SIGNOFF_formatter=build/signoff/formatter_b1 CLOCK_CORNERS="TT FF" CLOCK_GATED_SRAMS=$(C0_GATED_SRAMS)
 
 # Flat timing on C0's sign-off runs: setup at SS, hold at SS and FF, both
-# modes, the top with C0's slices and A0's formatter
+# modes, the top with C0's slices and B1's formatter
 $(addprefix c0-timing-,$(C0_CHECK_LEVELS)): c0-timing-%:
 	@$(MAKE) --no-print-directory flat-timing-$* TIMING_OUT=$(C0_OUT)/timing \
-	  TIMING_SIGNOFF_bank_slice=$(C0_CHECK_SIGNOFF_bank_slice) TIMING_SIGNOFF_readout_top=$(C0_CHECK_SIGNOFF_readout_top)
+	  TIMING_SIGNOFF_bank_slice=$(C0_CHECK_SIGNOFF_bank_slice) TIMING_SIGNOFF_readout_top=$(C0_CHECK_SIGNOFF_readout_top) \
+	  TIMING_SIGNOFF_formatter=build/signoff/formatter_b1
 
 # The clock report's SRAM readings on A0's slice, whose SRAM clocks come
 # from clock buffers: as C0's check it must fail on every SRAM, and with
