@@ -50,9 +50,14 @@ foreach bit {0 1 2 3} {
 # start flops, five nets came out over the slew limit
 eco_apply $patch $bindings b1 2
 
+# Hold from scan_en
+eco_enable_status A0
+eco_enable_hold
+
 eco_route
 eco_parasitics
 eco_status "B1"
+eco_enable_status B1
 
 # The kit has no antenna rules, so this check has nothing to judge
 check_antennas

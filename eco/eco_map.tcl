@@ -586,6 +586,39 @@ proc eco_apply {patch bindings prefix {home_weight 1}} {
   }
 }
 
+# Hold from scan_en
+# No cell may be added, so each chain of eco_enable_short takes the unused
+# spare BUFx4 nearest its pins, one after the other. A spare BUFx4 and its
+# wire give some 10 ps at FF.
+proc eco_enable_hold {} {
+  set block [ord::get_db_block]
+  set chain 0
+  dict for {name entry} [eco_enable_short] {
+    lassign $entry count pins worst
+    lassign [eco_mean [lmap iterm $pins {$iterm getInst}]] x y
+    set net [$block findNet $name]
+    for {set step 0} {$step < $count} {incr step} {
+      set spares [eco_spares BUFx4_ASAP7_75t_L]
+      if {![llength $spares]} {
+        error "ECO: no unused spare BUFx4 is left for the hold of $name"
+      }
+      lassign [eco_nearest $spares $x $y] distance buffer
+      dict set ::eco_taken [$buffer getName] enable_hold_$chain
+      set next [odb::dbNet_create $block eco_enable_hold_${chain}_$step]
+      eco_reconnect [$buffer findITerm A] $net
+      eco_reconnect [$buffer findITerm Y] $next
+      set net $next
+    }
+    foreach iterm $pins {
+      eco_reconnect $iterm $net
+    }
+    utl::info FLW 965 [format "ECO: %d pins of %s behind %d spare buffers, worst hold %.1f ps before" \
+      [llength $pins] $name $count $worst]
+    incr chain
+  }
+  return $chain
+}
+
 # The spare flops keep their own names, since a renamed cell would count
 # as one removed and one added. The proof of equivalence needs the RTL's
 # register names, so the pairs are written for it.

@@ -41,6 +41,128 @@ proc eco_scan_free {script} {
   return $result
 }
 
+# Hold from scan_en
+# The shift constraints time scan_en like any other input, and the
+# functional ones hold it at 0 but give it the same minimum input delay,
+# so the pins that it reaches too early are found with scan_en free. Each
+# scan-enable or test-enable pin whose hold slack from scan_en at FF or SS
+# is under the margin, and each on the port's own net, so that the port
+# meets buffers alone, hangs behind a chain of buffers fed from the net it
+# was on, one chain for each such net and one buffer for every 10 ps short
+# of the margin. Hold repair did the same at C0's top with 320 buffers for
+# two pins, and took 45 ps of setup.
+set ::eco_enable_margin 15
+
+# The input pins that scan_en reaches through buffers and inverters, by
+# their names as the timer gives them
+proc eco_enable_pins {} {
+  set pins {}
+  set queue [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+        continue
+      }
+      dict set pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"] $iterm
+    }
+  }
+  return $pins
+}
+
+# The chains: for each net, the buffer count, its pins and their worst
+# hold slack in ps
+proc eco_enable_short {} {
+  set enable_pins [eco_enable_pins]
+  set worst {}
+  eco_scan_free {
+    foreach scene {fast slow} {
+      foreach path_end [find_timing_paths -path_delay min -scenes $scene -from [get_ports scan_en] \
+                          -group_path_count 100000 -endpoint_path_count 1 -slack_max $::eco_enable_margin] {
+        set name [get_full_name [lindex [[$path_end path] pins] 0]]
+        if {![dict exists $enable_pins $name]} {
+          error "ECO: the scan_en path to $name ends on no pin of its tree"
+        }
+        set slack [expr {[$path_end slack] * 1e12}]
+        if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+          dict set worst $name $slack
+        }
+      }
+    }
+  }
+  set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+  dict for {name iterm} $enable_pins {
+    if {[$iterm getNet] eq $port_net && ![dict exists $worst $name]} {
+      dict set worst $name $::eco_enable_margin
+    }
+  }
+  set chains {}
+  dict for {name slack} $worst {
+    set iterm [dict get $enable_pins $name]
+    set net [[$iterm getNet] getName]
+    set count [expr {max(1, int(ceil(($::eco_enable_margin - $slack) / 10.0)))}]
+    if {[dict exists $chains $net]} {
+      lassign [dict get $chains $net] before pins low
+      dict set chains $net [list [expr {max($before, $count)}] [linsert $pins end $iterm] [expr {min($low, $slack)}]]
+    } else {
+      dict set chains $net [list $count [list $iterm] $slack]
+    }
+  }
+  return $chains
+}
+
+proc eco_enable_status {label} {
+  set worst [eco_scan_free {find_timing_paths -path_delay min -scenes fast -from [get_ports scan_en] \
+                              -group_path_count 1 -sort_by_slack}]
+  utl::info FLW 966 [format "ECO %s: worst hold from scan_en %.1f ps at fast" $label \
+    [expr {[llength $worst] ? [[lindex $worst 0] slack] * 1e12 : 0.0}]]
+}
+
+# A layout that may take new cells puts a BUFx2 chain beside each set of
+# pins (kind enable of eco_round), which the round then legalises
+set ::eco_enable_buffer BUFx2_ASAP7_75t_R
+
+proc eco_enable_delay {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::eco_enable_buffer]
+  set chain 0
+  dict for {name entry} [eco_enable_short] {
+    lassign $entry count pins worst
+    set points [lmap iterm $pins {
+      set box [[$iterm getInst] getBBox]
+      list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set net [$block findNet $name]
+    for {set step 0} {$step < $count} {incr step} {
+      set buffer [odb::dbInst_create $block $master eco_enable_${chain}_$step]
+      set next [odb::dbNet_create $block eco_enable_net_${chain}_$step]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $next
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $next
+    }
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    utl::info FLW 965 [format "ECO: %d pins of %s behind %d new buffers, worst hold %.1f ps before" \
+      [llength $pins] $name $count $worst]
+    incr chain
+  }
+  return $chain
+}
+
 # Worst slack in ps of one kind at one corner
 proc eco_worst {delay scene} {
   set worst [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
@@ -316,6 +438,11 @@ proc eco_round {round {kind swap}} {
     }
   } elseif {$kind eq "trim"} {
     if {[eco_trim_hold] == 0} {
+      global_route -end_incremental
+      return
+    }
+  } elseif {$kind eq "enable"} {
+    if {[eco_enable_delay] == 0} {
       global_route -end_incremental
       return
     }

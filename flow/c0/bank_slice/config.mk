@@ -18,3 +18,6 @@ export SRAM_GATES ?= 3
 # file, hence the overrides.
 override export PRE_CTS_TCL = $(C0_FLOW_DIR)/pre_cts.tcl
 override export POST_CTS_TCL = $(C0_FLOW_DIR)/post_cts.tcl
+
+# ECO on the routed wires
+override export POST_DETAIL_ROUTE_TCL = $(C0_FLOW_DIR)/bank_slice/route_eco.tcl

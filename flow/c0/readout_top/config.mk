@@ -1,17 +1,17 @@
 # Readout engine top, C0 revision: A0's floorplan and settings with C0's
-# own hooks, around C0's bank slices and A0's formatter
+# own hooks, around C0's bank slices and B1's formatter
 
 c0_level_dir := $(dir $(lastword $(MAKEFILE_LIST)))
 include $(c0_level_dir)../../readout_top/config.mk
 C0_FLOW_DIR := $(FLOW_DIR)/c0
 
-# Partitions: C0's slice and A0's formatter, whose abstracts, timing
+# Partitions: C0's slice and B1's formatter, whose abstracts, timing
 # views and GDS the make rules name as PARTITION_VIEWS and
 # C0_PARTITION_GDS. A0's settings append the views to the LEF and
 # Liberty lists as written, so they follow PARTITION_VIEWS, while the
 # GDS list is set anew.
-PARTITION_VIEWS = $(PROJECT_ROOT)/build/c0/bank_slice/views/bank_slice $(PROJECT_ROOT)/build/formatter/views/formatter
-C0_PARTITION_GDS ?= $(PROJECT_ROOT)/build/c0/bank_slice/final/final.gds $(PROJECT_ROOT)/build/formatter/final/final.gds
+PARTITION_VIEWS = $(PROJECT_ROOT)/build/c0/bank_slice/views/bank_slice $(PROJECT_ROOT)/build/b1/formatter/views/formatter
+C0_PARTITION_GDS ?= $(PROJECT_ROOT)/build/c0/bank_slice/final/final.gds $(PROJECT_ROOT)/build/b1/formatter/final/final.gds
 export ADDITIONAL_GDS = $(C0_PARTITION_GDS)
 
 # Placement

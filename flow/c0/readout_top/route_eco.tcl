@@ -1,5 +1,5 @@
 # Second detailed route of the C0 top, then A0's ECO with the leaves
-# lifted one cell a leaf
+# lifted one cell a leaf, and a round of hold repair from scan_en
 
 # Second call with another seed, as in A0, for the markers that the
 # first leaves where the channel meets the formatter's west edge
@@ -58,4 +58,5 @@ set ::lift_add_cells 0
 eco_round clock3 clock
 eco_leaf_spread "after the clock rounds"
 eco_sequence
+eco_round enable enable
 lift_census
