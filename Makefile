@@ -77,6 +77,7 @@ release_cores_readout_top_b1 = 7
 release_cores_bank_slice = 4
 release_cores_bank_slice_b1 = 4
 release_cores_formatter = 4
+release_cores_formatter_b1 = 4
 
 release-%:
 	signoff run signoff/$*.toml --release -j $(or $(release_cores_$*),$(signoff_cores))
@@ -135,20 +136,22 @@ layout-selftest:
 # ---- End of layout report ------------------------------------------------
 
 # ---- Release 1.0's files -------------------------------------------------
-# A0 and B1 must rebuild byte for byte as release 1.0 built them. The list
-# holds the SHA-256 of every GDS, DEF, netlist, SPEF, database and view of
-# both steppings; a missing or different file fails the check.
+# A0 must rebuild byte for byte as release 1.0 built it. The list holds
+# the SHA-256 of every GDS, DEF, netlist, SPEF, database and view of both
+# steppings as release 1.0 built them. B1 has been laid out again since,
+# so only A0's entries are compared, and a missing or different file fails
+# the check.
 release_1_0_levels := bank_slice formatter readout_top b1/bank_slice b1/readout_top
 release_1_0_files = $(foreach level,$(release_1_0_levels),\
   $(addprefix $(level)/final/final.,gds def v spef odb) $(level)/views/$(notdir $(level)).lef \
   $(foreach corner,slow fast typical,$(level)/views/$(notdir $(level))_$(corner).lib))
 
-help_lines += "release-hashes    A0's and B1's files in build/ compared by SHA-256 with release 1.0's"
+help_lines += "release-hashes    A0's files in build/ compared by SHA-256 with release 1.0's"
 
 release_hashes ?= runs/release_1_0.sha256
 
 release-hashes:
-	@grep -v '^#' $(release_hashes) | (cd build && sha256sum --check --strict -) > build/release_1_0_check.txt 2>&1; \
+	@grep -v -e '^#' -e '  b1/' $(release_hashes) | (cd build && sha256sum --check --strict -) > build/release_1_0_check.txt 2>&1; \
 	    status=$$?; grep -c ': OK$$' build/release_1_0_check.txt | sed 's/$$/ files equal to release 1.0/'; \
 	    grep -v ': OK$$' build/release_1_0_check.txt; exit $$status
 

@@ -7,8 +7,11 @@ set_clock_uncertainty -setup 32 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Shift
-# scan_en is high for the whole shift, so only the chains are timed.
-set_case_analysis 1 [get_ports scan_en]
+# No case analysis holds scan_en: it is timed like the other inputs, at the
+# scan budget below, to every scan-enable and clock-gate test-enable pin,
+# so that its rise before the shift and its fall after it are checked for
+# setup at SS and for hold at FF. The chains and the functional paths are
+# both timed on the scan clock.
 
 # Derates
 set_timing_derate -early -cell_delay 0.95

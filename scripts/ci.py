@@ -85,19 +85,24 @@ SIGNOFF_STEPS = [
     # The formatter's views, which A0's top and C0's top both read, are
     # made once, before either top's layout starts
     ("views_formatter", "views-formatter", 1800, 2, ["final_formatter"]),
+    # B1's formatter, A0's with scan_en's pins behind spare buffers, which
+    # B1's and C0's tops read
+    ("b1_formatter", "b1-formatter", 3600, 4, ["final_formatter"]),
+    ("b1_views_formatter", "b1-views-formatter", 1800, 2, ["b1_formatter"]),
     ("final_readout_top", "final-readout_top", 10800, 3, ["final_bank_slice", "views_formatter"]),
     ("signoff_bank_slice", "release-bank_slice", 14400, 4, ["final_bank_slice"]),
     ("b1_bank_slice", "b1-bank_slice", 3600, 4, ["final_bank_slice", "b1_sources"]),
     ("b1_views", "b1-views", 1800, 2, ["b1_bank_slice"]),
     ("signoff_formatter", "release-formatter", 14400, 4, ["final_formatter"]),
     ("views", "views", 1800, 2, ["final_readout_top"]),
-    ("b1_readout_top", "b1-readout_top", 7200, 4, ["final_readout_top", "b1_views"]),
+    ("signoff_formatter_b1", "release-formatter_b1", 14400, 4, ["b1_formatter"]),
+    ("b1_readout_top", "b1-readout_top", 7200, 4, ["final_readout_top", "b1_views", "b1_views_formatter"]),
     ("b1_views_readout_top", "b1-views-readout_top", 1800, 2, ["b1_readout_top"]),
     ("signoff_readout_top", "release-readout_top", 14400, 7,
      ["final_readout_top", "views", "signoff_bank_slice", "signoff_formatter"]),
     ("signoff_bank_slice_b1", "release-bank_slice_b1", 14400, 4, ["b1_views", "b1_synth_bank_slice"]),
     ("signoff_readout_top_b1", "release-readout_top_b1", 14400, 7,
-     ["b1_views_readout_top", "b1_synth_readout_top", "signoff_bank_slice_b1", "signoff_formatter"]),
+     ["b1_views_readout_top", "b1_synth_readout_top", "signoff_bank_slice_b1", "signoff_formatter_b1"]),
     ("b1_new_runs", "b1-new-runs", 1800, 4, ["b1_sources"]),
 ]
 # The netlists' reset checks write the cell models into one folder, so they
@@ -123,6 +128,10 @@ for k, level in enumerate(B1_LEVELS):
         (f"b1_clocks_{level}", f"b1-clock-report-{level}", 1800, 4, [f"signoff_{level}_b1", "timing_libs"]),
         (f"xor_{level}", f"xor-{level}", 3600, 4, [b1]),
     ]
+SIGNOFF_STEPS += [
+    ("b1_eqcheck_formatter", "b1-eqcheck-formatter", 3600, 4, ["b1_formatter"]),
+    ("xor_formatter", "xor-formatter", 3600, 4, ["b1_formatter"]),
+]
 
 # The C0 revision: its sources, both layouts, their sign-off and the
 # project's checks. C0's top reads C0's slice and A0's formatter.
@@ -133,11 +142,11 @@ SIGNOFF_STEPS += [
     ("c0_final_bank_slice", "c0-final-bank_slice", 10800, 4, ["c0_synth_bank_slice"]),
     ("c0_views_bank_slice", "c0-views-bank_slice", 1800, 2, ["c0_final_bank_slice"]),
     ("c0_final_readout_top", "c0-final-readout_top", 10800, 3,
-     ["c0_synth_readout_top", "c0_views_bank_slice", "views_formatter"]),
+     ["c0_synth_readout_top", "c0_views_bank_slice", "b1_views_formatter"]),
     ("c0_views_readout_top", "c0-views-readout_top", 1800, 2, ["c0_final_readout_top"]),
     ("signoff_bank_slice_c0", "release-bank_slice_c0", 14400, 4, ["c0_final_bank_slice"]),
     ("signoff_readout_top_c0", "release-readout_top_c0", 14400, 7,
-     ["c0_views_readout_top", "signoff_bank_slice_c0", "signoff_formatter"]),
+     ["c0_views_readout_top", "signoff_bank_slice_c0", "signoff_formatter_b1"]),
 ]
 for level in B1_LEVELS:
     final = ["c0_final_bank_slice"] + (["c0_final_readout_top"] if level == "readout_top" else [])
@@ -158,10 +167,9 @@ for level in B1_LEVELS:
 SIGNOFF_STEPS += [(f"power_{name}", f"power-{name}", 1800, 2, [f"signoff_{name}"])
                   for name in ["bank_slice", "formatter", "readout_top", "bank_slice_c0", "readout_top_c0"]]
 
-# A0 and B1 rebuilt byte for byte as release 1.0 built them, once every
-# step that writes their files has ended
-SIGNOFF_STEPS += [("release_1_0_files", "release-hashes", 900, 1,
-                   ["views", "b1_views", "b1_views_readout_top"])]
+# A0 rebuilt byte for byte as release 1.0 built it, once every step that
+# writes its files has ended
+SIGNOFF_STEPS += [("release_1_0_files", "release-hashes", 900, 1, ["views", "views_formatter"])]
 
 
 def known_misses():

@@ -1,5 +1,6 @@
 # Readout engine top, B1 stepping: the A0 layout with the drop status bit
-# wired into spare cells, and the B1 partitions as hardened blocks
+# and the STATUS bits of the pass wired into spare cells, and the B1
+# partitions as hardened blocks
 include = "signoff/readout_top.bumps.toml"
 design = "build/b1/design.json"
 
@@ -24,9 +25,10 @@ lib = { slow = "build/b1/bank_slice/views/bank_slice_slow.lib", fast = "build/b1
 
 [[macro]]
 name = "formatter"
-lef = "build/formatter/views/formatter.lef"
-gds = "build/formatter/final/final.gds"
-lib = { slow = "build/formatter/views/formatter_slow.lib", fast = "build/formatter/views/formatter_fast.lib", typical = "build/formatter/views/formatter_typical.lib" }
+lef = "build/b1/formatter/views/formatter.lef"
+gds = "build/b1/formatter/final/final.gds"
+lib = { slow = "build/b1/formatter/views/formatter_slow.lib", fast = "build/b1/formatter/views/formatter_fast.lib", typical = "build/b1/formatter/views/formatter_typical.lib" }
+report = "build/signoff/formatter_b1/report.json"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,4 +1,4 @@
-# Readout engine top, revision C0, with the C0 bank slices and A0's
+# Readout engine top, revision C0, with the C0 bank slices and B1's
 # formatter as hardened blocks
 #
 # The bump file brings A0's limits along with the feed points, because the
@@ -30,9 +30,10 @@ report = "build/signoff/bank_slice_c0/report.json"
 
 [[macro]]
 name = "formatter"
-lef = "build/formatter/views/formatter.lef"
-gds = "build/formatter/final/final.gds"
-lib = { slow = "build/formatter/views/formatter_slow.lib", fast = "build/formatter/views/formatter_fast.lib", typical = "build/formatter/views/formatter_typical.lib" }
+lef = "build/b1/formatter/views/formatter.lef"
+gds = "build/b1/formatter/final/final.gds"
+lib = { slow = "build/b1/formatter/views/formatter_slow.lib", fast = "build/b1/formatter/views/formatter_fast.lib", typical = "build/b1/formatter/views/formatter_typical.lib" }
+report = "build/signoff/formatter_b1/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
