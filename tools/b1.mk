@@ -96,6 +96,20 @@ $(B1_DIR)/%/eco/logic.v: $(B1_DIR)/%/stamp/logic.sha256
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 
+# The top's STATUS patch is synthesized apart, so that the drop status
+# patch keeps the spares that it took in release 1.0
+.NOTINTERMEDIATE: $(B1_DIR)/readout_top/stamp/status.sha256 $(B1_DIR)/readout_top/eco/status.v
+
+$(B1_DIR)/readout_top/stamp/status.sha256: FORCE
+	+$(call b1_stamp,$@,eco/b1_top_status.sv eco/b1_top_status.sdc tools/b1_patch.tcl,\
+	  b1_top_status $(B1_SPARE_GATES) $(b1_tool_versions),$(B1_DIR)/readout_top/eco/status.v)
+
+$(B1_DIR)/readout_top/eco/status.v: $(B1_DIR)/readout_top/stamp/status.sha256
+	@mkdir -p $(@D)
+	@gatesyn tools/b1_patch.tcl b1_top_status $@ eco/b1_top_status.sv eco/b1_top_status.sdc "$(B1_SPARE_GATES)" "" \
+	    > $(@D)/status_synth.log 2>&1 || { tail -20 $(@D)/status_synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/status_synth.log
+
 # The ECO on A0's routed database, then A0's own finishing steps (fill,
 # final report and the GDS merge) in a route folder of its own. The top
 # takes the B1 slice's views and GDS in place of A0's.
@@ -107,7 +121,8 @@ b1_inputs_readout_top = $(foreach level,bank_slice formatter,$(B1_DIR)/$(level)/
 b1_script_bank_slice := eco/b1_slice.tcl
 b1_script_readout_top := eco/b1_top.tcl
 b1_script_formatter := eco/b1_formatter.tcl
-b1_patch_files = $(if $(filter formatter,$(1)),,$(B1_DIR)/$(1)/eco/logic.v $(B1_DIR)/$(1)/eco/nets.tcl)
+b1_patch_files = $(if $(filter formatter,$(1)),,$(B1_DIR)/$(1)/eco/logic.v $(B1_DIR)/$(1)/eco/nets.tcl) \
+  $(if $(filter readout_top,$(1)),$(B1_DIR)/$(1)/eco/status.v)
 b1_results = $(B1_DIR)/$(1)/route/results/asap7/$(1)/base
 
 # What the ECO and its finishing steps read besides the stages before it
@@ -122,6 +137,7 @@ define b1_flow
 	  SYNTH_NETLIST_FILES=$(abspath $($(1)_NETLIST)) \
 	  LEVEL_SDC=$(abspath $($(1)_SDC)) \
 	  B1_PATCH=$(CURDIR)/$(B1_DIR)/$(1)/eco/logic.v B1_NETS=$(CURDIR)/$(B1_DIR)/$(1)/eco/nets.tcl \
+	  B1_STATUS_PATCH=$(CURDIR)/$(B1_DIR)/$(1)/eco/status.v \
 	  $(b1_flow_$(1)) $(2) > $(B1_DIR)/$(1)/route/$(3).log 2>&1 || { tail -40 $(B1_DIR)/$(1)/route/$(3).log; exit 1; }
 endef
 
