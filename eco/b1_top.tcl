@@ -1,21 +1,29 @@
 # B1 on the A0 layout of the top: the window drop status bit and the
-# STATUS bits of the pass on core_clk, in spares
+# STATUS bits of the pass on core_clk, in spares, each from a patch of its
+# own
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
 source $::env(PROJECT_ROOT)/eco/eco_map.tcl
 
 # Slew on the routed wires
-# A metal-only change can make no driver stronger, so a net over 85% of
+# A metal-only change can make no driver stronger, so a net over 95% of
 # the slew limit gets the unused spare BUFx4 nearest its driver, if one
 # stands within 25 um of it, and the buffer takes over every load: the
 # driver then sees only the wire to the buffer. Nets that a port or a
-# block drives are left as they are.
+# block drives are left as they are. At 85% the spares went to nets that
+# needed none, and later rounds found none left beside the nets that did.
+# A net with no spare near its driver is routed again: the router had
+# taken an A0 net of 81 um round the ECO's new wires, from 289 to 356 ps.
+set ::eco_slew_nets 0
+
 proc eco_slew_buffers {} {
   set block [ord::get_db_block]
-  set limit [expr {0.85 * [sta::time_sta_ui 320e-12]}]
+  set limit [expr {0.95 * [sta::time_sta_ui 320e-12]}]
   set reach [expr {25 * [$block getDbUnitsPerMicron]}]
-  set count 0
+
+  # The worst nets take the nearest spares
+  set over {}
   foreach net [get_nets *] {
     set driver {}
     set worst 0.0
@@ -28,7 +36,12 @@ proc eco_slew_buffers {} {
     if {$worst < $limit || $driver eq {} || [get_property [get_cells -of_objects $driver] is_macro]} {
       continue
     }
-    set source [sta::sta_to_db_pin $driver]
+    lappend over [list $worst [sta::sta_to_db_pin $driver]]
+  }
+
+  set count 0
+  foreach entry [lsort -real -decreasing -index 0 $over] {
+    lassign $entry worst source
     set long [$source getNet]
     if {[llength [$long getBTerms]] || [$long getSigType] eq "CLOCK"} {
       continue
@@ -40,12 +53,14 @@ proc eco_slew_buffers {} {
     }
     lassign [eco_nearest $spares $x $y] distance buffer
     if {$distance > $reach} {
-      utl::info FLW 968 [format "ECO: %s at %.0f ps of slew, no spare BUFx4 within 25 um of its driver" \
+      utl::info FLW 968 [format "ECO: %s at %.0f ps of slew, no spare BUFx4 within 25 um of its driver, routed again" \
         [$long getName] $worst]
+      eco_touch $long
+      incr count
       continue
     }
-    dict set ::eco_taken [$buffer getName] slew_$count
-    set short [odb::dbNet_create $block eco_slew_$count]
+    set short [odb::dbNet_create $block eco_slew_[incr ::eco_slew_nets]]
+    dict set ::eco_taken [$buffer getName] [$short getName]
     foreach iterm [$long getITerms] {
       if {$iterm ne $source} {
         eco_reconnect $iterm $short
@@ -108,17 +123,7 @@ set bindings [dict create \
   irq_next_a0 {d u_reg_block.irq} \
   irq_next {d u_reg_block.irq} \
   rdata2_next_a0 {d u_reg_port.rdata[2]} \
-  rdata2_next {d u_reg_port.rdata[2]} \
-  start_seen_n {qn u_readout_ctrl.start_seen} \
-  state0_n {qn u_readout_ctrl.state[0]} \
-  state1_n {qn u_readout_ctrl.state[1]} \
-  end_aborted_next_a0 {d u_readout_ctrl.end_aborted} \
-  end_aborted_next {d u_readout_ctrl.end_aborted} \
-  end_last_error_next_a0 {d u_readout_ctrl.end_last_error} \
-  end_last_error_next {d u_readout_ctrl.end_last_error} \
-  error_pulse_next_a0 {d u_readout_ctrl.error_pulse} \
-  pass_error_n {flop u_readout_ctrl.pass_error} \
-  pass_error_next {flop u_readout_ctrl.pass_error}]
+  rdata2_next {d u_reg_port.rdata[2]}]
 foreach channel {0 1 2 3} {
   dict set bindings "spine_drop_n\[$channel\]" [list qn "g_channel\[$channel\].u_spine.drop"]
   dict set bindings "drop_step_n\[$channel\]" [list qn "u_readout_ctrl.drop_step\[$channel\]"]
@@ -129,8 +134,30 @@ foreach name {status_strobe enable_load read_page} {
   dict set bindings ${name}_net [list net [eco_best_slack $found($name,nets)]]
 }
 
-# reg_block's start pulse in its true sense, which the inverter on the
-# flop's output carries to readout_ctrl
+# Each gate stands by the drivers of its inputs alone. The drop flag ORs
+# flops from across the channel, and with the home counted once it came
+# out with ten pins over the slew limit, against three in A0, and one
+# spare over its capacitance limit.
+eco_apply $patch $bindings b1 0
+
+# The STATUS patch, on the spares that the drop status leaves. Its ports:
+# end_aborted and end_last_error keep their A0 logic, which now feeds the
+# patch, and take the patch's output on their D pins. reg_block's start
+# pulse is read in its true sense, which the inverter on the flop's
+# output carries to readout_ctrl.
+set status [eco_read_patch $::env(B1_STATUS_PATCH)]
+set status_bindings [dict create \
+  core_rst_n_n {qn u_core_reset.leaf_rst_n[5]} \
+  start_seen_n {qn u_readout_ctrl.start_seen} \
+  state0_n {qn u_readout_ctrl.state[0]} \
+  state1_n {qn u_readout_ctrl.state[1]} \
+  end_aborted_next_a0 {d u_readout_ctrl.end_aborted} \
+  end_aborted_next {d u_readout_ctrl.end_aborted} \
+  end_last_error_next_a0 {d u_readout_ctrl.end_last_error} \
+  end_last_error_next {d u_readout_ctrl.end_last_error} \
+  error_pulse_next_a0 {d u_readout_ctrl.error_pulse} \
+  pass_error_n {flop u_readout_ctrl.pass_error} \
+  pass_error_next {flop u_readout_ctrl.pass_error}]
 set inverters {}
 foreach iterm [[[[eco_register u_reg_block.start] findITerm QN] getNet] getITerms] {
   if {![$iterm isOutputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
@@ -140,13 +167,8 @@ foreach iterm [[[[eco_register u_reg_block.start] findITerm QN] getNet] getITerm
 if {[llength $inverters] != 1} {
   error "ECO: u_reg_block.start has [llength $inverters] inverters on its output, not one"
 }
-dict set bindings start_net [list net [[[[lindex $inverters 0] findITerm Y] getNet] getName]]
-
-# Each gate stands by the drivers of its inputs alone. The drop flag ORs
-# flops from across the channel, and with the home counted once it came
-# out with ten pins over the slew limit, against three in A0, and one
-# spare over its capacitance limit.
-eco_apply $patch $bindings b1 0
+dict set status_bindings start_net [list net [[[[lindex $inverters 0] findITerm Y] getNet] getName]]
+eco_apply $status $status_bindings b1s 0
 
 # STATUS reads take end_aborted, pass_error and end_last_error in place of
 # reg_block's cfg_clk copies. A0 already carries end_aborted and

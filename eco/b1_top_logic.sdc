@@ -8,13 +8,10 @@ create_clock -name cfg_clk -period 2133.333
 set_input_delay 400 -clock cfg_clk [all_inputs]
 set_input_delay 600 -clock cfg_clk [get_ports {status_strobe_net enable_load_net read_page_net}]
 set_input_delay 400 -clock core_clk [get_ports {core_rst_n_n spine_drop_n[*] drop_step_n[*]}]
-set_input_delay 400 -clock core_clk [get_ports {start_seen_n state0_n state1_n pass_error_n}]
-set_input_delay 600 -clock core_clk [get_ports {end_aborted_next_a0 end_last_error_next_a0 error_pulse_next_a0}]
 set_driving_cell -lib_cell SDFHx1_ASAP7_75t_L -pin QN [all_inputs]
 
 # The spine's drop flags come from the far ends of the die
 set_output_delay 50 -clock cfg_clk [all_outputs]
 set_output_delay 300 -clock core_clk [get_ports drop_hold_next]
-set_output_delay 50 -clock core_clk [get_ports {end_aborted_next end_last_error_next pass_error_next}]
 set_load 4 [all_outputs]
 set_max_fanout 4 [current_design]
