@@ -301,8 +301,8 @@ showed. Each row names the run or check that covers it.
        its leaves were lifted about 25 ps at a time.
      - C0 stitches the chains again after the tree, leaf by leaf, and
        lifts each leaf with one cell chosen for its delay.
-     - run 17 (the top's hold cells on scan inputs 4,224 to 297, its own
-       cells 27,318 to 22,949); ``make c0-hold-classes-readout_top``; the
+     - run 18 (the top's hold cells on scan inputs 4,224 to 204, its own
+       cells 27,318 to 22,530); ``make c0-hold-classes-readout_top``; the
        ``placed_cells`` goal of ``readout_top_c0``
    * - P3
      - B1's make rules followed file dates while A0's followed the
@@ -337,8 +337,8 @@ showed. Each row names the run or check that covers it.
        a C0 tree that arrives later fails hold on the read data inputs.
      - C0 is balanced to A0's mean arrival, or the integration notes
        give C0's latency and say that the chip must balance to it.
-     - run 17 (sign-off's mean arrival 432.6, 319.0 and 254.0 ps
-       against A0's 433.3, 321.5 and 258.1 ps); ``make
+     - run 18 (sign-off's mean arrival 439.5, 323.5 and 257.5 ps
+       against A0's 433.3, 321.5 and 258.1 ps, 0.6 ps early at FF); ``make
        c0-clock-report-readout_top`` at SS, TT and FF
    * - C4
      - Stitching and the lift live in the shared flow settings and ECO

@@ -286,7 +286,9 @@ sticky status bit, ``IRQ_STATUS[2]`` with its enable ``IRQ_ENABLE[2]``,
 flags window drops. In A0 both bits read zero and ignore writes, so
 software written for B1 also runs on A0, without the interrupt. The
 starvation limit waits on the memory vendor's qualification of the refresh
-setting that exposes the starvation.
+setting that exposes the starvation. B1 also mends both A0 errata below:
+the ``STATUS`` bits of a pass follow the register map, and ``scan_en``
+meets its budget at every scan-enable pin.
 
 A0 already carries what B1 reconnects. The scheduler's force-oldest select
 is driven by a flop (``strict_age``), and every issue that passes the oldest
@@ -308,8 +310,9 @@ difference below M1. The pins and the LEF stay the same, while the netlist,
 Liberty and SPEF views are delivered again for B1.
 
 The B1 views lie beside A0's under ``build/b1``, and ``make signoff``
-builds them with A0's. The formatter is the same in both steppings, and
-its A0 views serve B1.
+builds them with A0's. B1's formatter has A0's logic and pins, with its
+``scan_en`` pins behind spare buffers, so its views differ from A0's only
+in their timing figures.
 
 ========= =============================================== ===============================================
 view      A0                                              B1
@@ -322,14 +325,22 @@ SPEF      ``build/LEVEL/final/final.spef``                ``build/b1/LEVEL/final
 SDC       ``constraints/LEVEL.func.sdc``, ``.shift.sdc``  the same files
 ========= =============================================== ===============================================
 
-LEVEL is ``bank_slice`` or ``readout_top`` for B1 and any level for A0,
-and CORNER is ``slow``, ``fast`` or ``typical``. ``make b1-views`` and
-``make b1-views-readout_top`` write the B1 views alone. The B1 slice takes its pass limit on 5 spare
-flops and 26 spare gates of the larger group beside the scheduler's pick.
-The B1 top takes ``drop_hold`` on a spare flop on ``core_clk`` and the two
-new interrupt bits on spare flops on ``cfg_clk`` about 47 um from the
-interrupt logic, since the larger group there was hung on ``core_clk``
-when A0 was built. The constraints and the bump map are A0's.
+LEVEL is any level, and CORNER is ``slow``, ``fast`` or ``typical``.
+``make b1-views``, ``make b1-views-formatter`` and ``make
+b1-views-readout_top`` write the B1 views alone.
+
+The B1 slice takes its pass limit on 5 spare flops and 26 spare gates of
+the larger group beside the scheduler's pick, and 4 spare buffers for
+the 8 scan-enable pins on its ``scan_en`` port net. The B1 formatter
+takes one spare buffer for its one such pin. The B1 top takes
+``drop_hold`` on a spare flop on ``core_clk`` and the two new interrupt
+bits on spare flops on ``cfg_clk`` about 47 um from the interrupt logic,
+since the larger group there was hung on ``core_clk`` when A0 was built,
+with 24 spare gates. Its ``STATUS`` change takes ``pass_error`` on a
+spare flop beside the read error flops and 9 spare gates, ``scan_en``'s
+two early pins take 3 spare buffers, and 6 nets that the ECO left over
+the slew limit take a spare buffer beside their drivers (run 18). The
+constraints and the bump map are A0's.
 
 C0 revision
 -----------
@@ -341,7 +352,7 @@ SRAM of a slice has its clock gated by its chip enable, the scan chains
 are stitched by clock leaf after the clock tree, and the top's clock
 leaves are balanced in finer steps. The outlines, the pin positions, the
 power pins, the bump map and the constraints are A0's, and the formatter
-is A0's layout with its A0 views.
+is B1's layout with its B1 views.
 
 ========= =============================================== ===============================================
 view      A0                                              C0
@@ -354,30 +365,75 @@ SPEF      ``build/LEVEL/final/final.spef``                ``build/c0/LEVEL/final
 SDC       ``constraints/LEVEL.func.sdc``, ``.shift.sdc``  the same files
 ========= =============================================== ===============================================
 
-LEVEL is ``bank_slice`` or ``readout_top`` for C0, whose top takes the
-formatter's A0 views and GDS. ``make c0-views-LEVEL`` writes C0's views
+LEVEL is ``bank_slice`` or ``readout_top`` for C0, whose top takes B1's
+formatter views and GDS. ``make c0-views-LEVEL`` writes C0's views
 alone, and ``make signoff`` builds them with A0's and B1's.
 
-C0's tree is built anew, and it holds A0's latency: sign-off's mean
-arrival at the top's registers on ``core_clk`` is 432.6, 319.0 and
-254.0 ps at SS, TT and FF, against A0's 433.3, 321.5 and 258.1 ps (run
-17). A chip balanced to A0 therefore serves C0. C0 is 4.1 ps early at
-FF, which gives the port inputs that much more hold margin and costs
-their setup as much, and the port budgets still hold at every corner.
-The top's registers and the partitions' flops stand at 455.6 ps mean
-both at SS on the routed wires.
+C0's tree is built anew, and it holds A0's latency within 6.2 ps:
+sign-off's mean arrival at the top's registers on ``core_clk`` is 439.5,
+323.5 and 257.5 ps at SS, TT and FF, against A0's 433.3, 321.5 and
+258.1 ps (run 18). A chip balanced to A0 therefore serves C0. C0 is
+6.2 ps late at SS, which costs the port outputs that much setup margin
+and gives it to the inputs, and the port budgets still hold at every
+corner. The top's registers stand at 462.3 ps mean at SS on the routed
+wires, against the partitions' flops at 462.4 ps.
 
 The scan ports and the 16 chains are A0's: three in each slice, two
 through the formatter and the top's two, one on each clock. Inside the
 slice and in the top's own chains the order of the flops differs,
 because C0 stitches them by clock leaf after the tree, so test patterns
 must be generated on C0's netlists (chains of 2,269, 2,269 and 2,268
-flops in each slice, 5,487 and 320 in the top's own). In ``shift`` mode the SRAM clock gates are open, since their
+flops in each slice, 5,482 and 319 in the top's own, run 18). In ``shift`` mode the SRAM clock gates are open, since their
 test enable is ``scan_en``.
 
 On the workload at the typical corner a C0 slice draws 19.5 mW against
 A0's 24.7 mW, since its SRAM clocks stop on idle cycles, and the top
-with its partitions 107.2 mW against 127.9 mW (runs 16 and 17).
+with its partitions 107.0 mW against 127.9 mW (run 18).
+
+A0 errata
+---------
+
+Two faults of A0 came to light after release 1.0. B1 and C0 mend both,
+and A0's taped-out layout keeps them.
+
+The ``STATUS`` bits of a pass. In A0, ``STATUS.aborted``,
+``STATUS.error`` and ``STATUS.last_error`` are registers of the register
+block on ``cfg_clk``, where the register map gives them as pass state on
+``core_clk``. Three cases then differ:
+
+=========================================== ================================== ====================
+case                                        A0                                 B1 and C0
+=========================================== ================================== ====================
+core reset alone                            the three bits keep their values   cleared
+cfg reset alone                             the three bits are cleared, also   kept
+                                            in a running pass whose error is
+                                            then not shown
+start performed on the ``core_clk`` edge    the start is taken, but the ended  cleared by the start
+after the one that accepts ``tlast``        pass's ``aborted`` and
+                                            ``last_error`` stay, and ``error``
+                                            stays set through the new pass
+=========================================== ================================== ====================
+
+Software on A0 writes a start only after it has read ``STATUS.busy`` low
+or seen ``IRQ_STATUS.done``, which puts the write several ``core_clk``
+edges after the pass's end. After a reset of either domain alone it takes
+the three bits as unknown until the next pass ends, and it takes a pass's
+read errors from ``ERROR_COUNT_n``, which follows the register map under
+both resets.
+
+``scan_en`` in ``shift`` mode. Timed at its budget (Port timing), A0's
+``scan_en`` reaches the top's two scan input stage flops 23.7 ps too
+early for hold at FF (15.8 ps at SS), and 8 scan-enable pins of each bank
+slice up to 13.1 ps too early at SS against the slice's minimum input
+delay of 20 ps. In both partitions the ``scan_en`` port also drives
+scan-enable pins with no buffer between. On A0 the tester must change
+``scan_en`` no earlier than 30 ps after the mean clock arrival at the
+registers, that is with a minimum input delay of 30 ps in place of 0 ps.
+A tester changes it before and after each shift, away from the scan
+clock's edges, so this costs nothing in practice. Flat timing of the
+whole A0 chip in ``shift`` mode finds only the top's two flops short
+(14.3 ps at FF), since the top's buffers delay ``scan_en`` on its way to
+the slices' pins (run 18).
 
 Known weaknesses
 ----------------

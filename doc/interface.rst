@@ -191,7 +191,7 @@ B1 stepping
 -----------
 
 A0 is the frozen design, and B1 is its metal-only stepping. The ports are
-the same in both. B1 changes what is seen in two places.
+the same in both. B1 changes what is seen in three places.
 
 At each memory port, a data read that hits an open row is issued ahead
 of the oldest waiting read of its channel at most eight times running.
@@ -226,3 +226,10 @@ abort while a row miss waits behind      the reads planned before the
 row hits                                 abort are still issued, under the
                                          same limit
 ======================================== ===================================
+
+``STATUS.aborted``, ``STATUS.error`` and ``STATUS.last_error`` follow the
+register description above: the next start clears them and so does a
+core reset, while a cfg reset leaves them. A ``STATUS`` read whose address
+is taken on or after the third ``core_clk`` edge after the handshake of an
+error beat finds ``error`` set, and one taken on the second does not show
+that beat. In A0 the three bits differ (integration notes, A0 errata).

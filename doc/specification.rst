@@ -1164,9 +1164,13 @@ A0 is the frozen design: its RTL is the one at commit ``61f0b50``, and
 ``make`` rebuilds it from ``rtl/`` as it stands. B1 is the metal-only
 stepping of A0. It adds two functions, a limit on how often a row hit may
 pass the oldest read in each bank slice, and a sticky drop status bit with
-its interrupt enable in the top. Both are wired on the A0 layout from
-existing cells and spare cells alone, so no port of a partition or of the
-top changes. The RTL of B1 is A0's with the patch ``eco/b1/rtl.patch``,
+its interrupt enable in the top. It also keeps the ``STATUS`` bits of the
+pass in ``readout_ctrl`` on ``core_clk``, as the register block section
+gives them, where A0 kept them in ``reg_block`` on ``cfg_clk`` (an erratum
+of A0, integration notes), and it times ``scan_en`` to every scan-enable
+pin within its budget. All of it is wired on the A0 layout from existing
+cells and spare cells alone, so no port of a partition or of the top
+changes. The RTL of B1 is A0's with the patch ``eco/b1/rtl.patch``,
 and the reference model and the testbench are patched the same way (see
 Verification of B1 below).
 
@@ -1251,6 +1255,37 @@ start of a pass                       the bit keeps its value
                                       pass cut before its drop sets nothing
 ===================================== ======================================
 
+STATUS bits
+~~~~~~~~~~~
+
+``readout_ctrl`` already keeps ``end_aborted`` and ``end_last_error``, which
+a pass's end loads, and A0 carries them to copies on ``cfg_clk`` beside the
+read mux. In B1 the start that ``readout_ctrl`` takes clears both, a new
+flop ``pass_error`` is set by a read error event and cleared the same
+way, the core reset clears all three, and ``STATUS`` reads them directly
+over the timed synchronous path. The copies stay in place, unread. A
+start is taken only with the pass idle, and a pass ends only while it
+runs, so a start never meets a pass's end on one edge.
+
+The clear comes from ``reg_block``'s start pulse, the flop that has seen
+it and the pass state, as ``readout_ctrl`` forms ``start_take``. A0's gate
+for ``start_take`` is weak and drives much of the pass state, so the spare
+gates form it again. ``pass_error`` takes a spare flop on ``core_clk``
+beside the read error flops, which lie some 60 um west of the pass state
+and next to the read mux.
+
+Scan enable
+~~~~~~~~~~~
+
+The ``shift`` constraints time ``scan_en`` to every scan-enable and test
+enable pin. In A0 the pins on each partition's ``scan_en`` port net have
+no buffer between them and the port, and those and the top's scan input
+stage flops take ``scan_en`` too early for hold. B1's ECO puts each such
+pin behind a chain of spare buffers, one buffer for every 10 ps that its
+hold slack falls short of 15 ps, so that no scan-enable pin hangs on a
+port net. The formatter, whose logic B1 leaves as it is, has a B1 layout
+for this alone, which B1's and C0's tops take.
+
 Verification of B1
 ~~~~~~~~~~~~~~~~~~
 
@@ -1260,7 +1295,7 @@ limit in the order checks of every memory port and in the queue drain.
 ``make -f Makefile -f eco/b1.mk b1`` copies ``rtl/``, ``model/``, ``tb/``
 and ``tests/cases/`` into ``build/b1``, applies the patches, writes the
 new case files and B1's design files there, and stops when a patch does
-not apply cleanly. Two runs are new:
+not apply cleanly. Three runs are new:
 
 ============ ================================================================
 run          what it covers
@@ -1275,13 +1310,23 @@ drop_status  A pass with one drop, with the enable clear and set, a write
              the edge that sets it, a register reset across the drop, a
              core reset with the bit set, and one that cuts a pass before
              its drop.
+status_bits  Passes that end with error beats, once normally and once
+             after an abort, with ``STATUS`` read while the ``tlast`` beat
+             waits and after it: a core reset alone must clear the bits
+             and the counters, a cfg reset alone, in the pass or after it,
+             must keep them, and a start performed one to three
+             ``core_clk`` edges after the ``tlast`` acceptance must be
+             taken and clear them, while one performed on that edge or
+             earlier must be ignored. A ``STATUS`` read aimed at each edge
+             around an error beat must find ``error`` set from the third
+             edge after its handshake on.
 ============ ================================================================
 
 The bench may hold twelve runs, so B1's design files keep A0's list:
-``backpressure`` ends with the starvation passes and ``drops`` with the
-drop status checks. ``make -f Makefile -f eco/b1.mk b1-new-runs`` runs
-both on B1's RTL, where they must pass, and on A0's, where they must
-fail.
+``backpressure`` ends with the starvation passes, ``drops`` with the drop
+status checks and ``errors`` with the ``STATUS`` checks. ``make -f Makefile
+-f eco/b1.mk b1-new-runs`` runs all three on B1's RTL, where they must
+pass, and on A0's, where they must fail.
 
 C0 revision
 -----------
@@ -1293,9 +1338,9 @@ they are: ``make c0`` copies ``rtl/``, ``model/``, ``tb/`` and
 ``tests/cases/`` into ``build/c0``, applies B1's three patches and then
 ``eco/c0/rtl.patch``, and stops when a patch does not apply without fuzz.
 It then writes B1's case files, runs the reference model's tests and
-writes C0's design files there. The formatter does not change, and its A0
-layout and views serve C0. The testbench, the reference model and the
-case files are B1's.
+writes C0's design files there. The formatter's logic does not change,
+and B1's formatter layout and views serve C0. The testbench, the
+reference model and the case files are B1's.
 
 Power
 ~~~~~
@@ -1424,29 +1469,26 @@ leaf itself, and the leaf keeps the one that brings its mean nearest the
 aim. On the global routes the aim is 30 ps under the partitions' flops,
 as in A0, and a branch whose leaves are all at least 20 ps short takes
 one cell first. On the routed wires the aim is the partitions' mean. In
-run 17 the top's registers came out between 449.2 and 463.2 ps at SS
-against the partitions' 455.6 ps, with 338 of 345 leaves on ``core_clk``
-and all 40 on ``cfg_clk`` within 5 ps. The lift took 390 cells against
-A0's 344, since C0's tree has 385 leaves, every one of them short on the
-routed wires, so it does not meet the plan's aim of no more cells than
-A0's lift. The top's own cells fell from 27,318 to 22,949 (goal 24,500)
-and its hold cells on scan inputs from 4,224 to 297.
+run 18 the top's registers on ``core_clk`` came out between 456.9 and
+469.0 ps at SS, mean 462.3 ps, against the partitions' 462.4 ps. The lift
+took 297 cells against A0's 344. The top's own cells fell from 27,318 to
+22,530 (goal 24,500) and its hold cells on scan inputs from 4,224 to
+204.
 
 C0 is balanced to A0's mean arrival on ``core_clk`` (433, 322 and 258 ps
 at SS, TT and FF), because the controllers and the DMA are balanced to it
 and the port inputs keep only 6 ps of hold margin at FF. Sign-off reads
-C0's mean at 432.6, 319.0 and 254.0 ps (run 17), within 4.1 ps of A0's
-at every corner and early rather than late. C0's flow settings (the SRAM
+C0's mean at 439.5, 323.5 and 257.5 ps (run 18), within 6.2 ps of A0's
+at every corner, late at SS and TT. C0's flow settings (the SRAM
 gates' placement, the stitching and the lift) are its own, so that A0's
 and B1's layouts rebuild as before.
 
 Verification of C0
 ~~~~~~~~~~~~~~~~~~
 
-The testbench is held as released: C0 runs B1's bench and case files
-without a change, and a run that fails on C0 is listed as open in
-``signoff/pending`` with its reason. Sign-off's function checks on C0's
-sources gave:
+C0 runs B1's bench and case files, the ``STATUS`` checks at the end of
+the ``errors`` run among them. Sign-off's function checks on C0's sources
+gave:
 
 ============================= ==============================================
 check                         result
@@ -1464,6 +1506,8 @@ write enable stuck at 1, the merge's ``taken_tag`` update and the credit
 tokens without ``reset_n``), in logic that C0 does not change. One drawn
 mutant held a return-buffer gate's enable at 1. The SRAM then sees every
 edge as in A0, which costs power and changes no output, so sign-off set
-it aside by its rule for clock gates and RAM pins and drew another. A
+it aside by its rule for clock gates and RAM pins and drew another. In
+run 18's draw a second, which held a scheduler's ``launch_read`` at 1,
+was set aside by the same rule and redrawn. A
 mutant that inverts the chip enable reaches both the gate and ``ce_in``,
 and the bench catches it.

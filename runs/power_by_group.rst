@@ -90,8 +90,10 @@ are filled from C0's sign-off runs. The slice's column comes from the
 first whole run of ``bank_slice_c0``, whose power check and 21.0 mW goal
 passed and whose verdict was FAIL on ``record`` alone (no row for it in
 ``runs/signoff.csv`` then); its later runs on the same layout (run 16)
-read the same 19.545 mW. The top's column comes from the run of
-``readout_top_c0`` that wrote its record (run 17).
+read the same 19.545 mW, as did run 18's slice. The top's column comes
+from the run of ``readout_top_c0`` that wrote its record in run 18,
+after its layout was built again with B1's ``STATUS`` change and B1's
+formatter.
 
 Bank slice (sign-off ``power_mw`` 24.704 mW for A0 and 19.545 mW for C0,
 and the groups add up to both):
@@ -117,7 +119,8 @@ of the slice's 5.16 mW saving, and no other row moves by more than
 0.034 mW.
 
 Formatter (sign-off ``power_mw`` 20.919 mW, and the groups add up to
-20.919 mW). C0 keeps A0's formatter, and C0's top counts this run.
+20.919 mW). C0's top takes B1's formatter, whose run reads 20.919 mW as
+well (run 18).
 
 ======================================== ======= ======== ======
 group                                    cells   mW       share
@@ -134,23 +137,23 @@ total                                            20.919   100%
 ======================================== ======= ======== ======
 
 Top with its blocks (sign-off ``power_mw`` 127.926 mW for A0 and
-107.228 mW for C0, run 17, and the groups add up to each):
+107.050 mW for C0, run 18, and the groups add up to each):
 
 ======================================== ======= ======== ====== ===========
 group                                    A0      A0 mW    share  C0 mW
                                          cells
 ======================================== ======= ======== ====== ===========
-flops                                    5,830   3.555    2.8%   3.586
-clock gates                              86      0.031    0.0%   0.030
-clock buffers                            837     2.080    1.6%   2.084
-hold cells                               7,746   0.579    0.5%   0.469
-logic                                    12,819  1.947    1.5%   1.959
+flops                                    5,830   3.555    2.8%   3.516
+clock gates                              86      0.031    0.0%   0.029
+clock buffers                            837     2.080    1.6%   1.957
+hold cells                               7,746   0.579    0.5%   0.475
+logic                                    12,819  1.947    1.5%   1.973
 ``u_bank0``, own run (estimate)          1       24.704   19.3%  19.545
 ``u_bank1``, own run (estimate)          1       24.704   19.3%  19.545
 ``u_bank2``, own run (estimate)          1       24.704   19.3%  19.545
 ``u_bank3``, own run (estimate)          1       24.704   19.3%  19.545
-``u_formatter``, own run (estimate)      1       20.919   16.4%  20.919 (A0)
-total                                            127.926  100%   107.228
+``u_formatter``, own run (estimate)      1       20.919   16.4%  20.919 (B1)
+total                                            127.926  100%   107.050
 ======================================== ======= ======== ====== ===========
 
 The slices' SRAM clock pins draw 30.3 mW of the top's 127.9 mW, close
@@ -180,9 +183,8 @@ libraries, the database, the parasitics, both constraint files and the
 activity). The slice took 5 min 51 s on two threads, and the formatter
 and the top two to four minutes each on one. For C0, ``make
 power-bank_slice_c0`` (run, 4 min 35 s on two threads) and ``make
-power-readout_top_c0`` (run) read those sign-off runs. The C0
-top's configuration names the C0 slice's report, and the formatter's run
-is A0's.
+power-readout_top_c0`` read those sign-off runs (run 18). The C0
+top's configuration names the C0 slice's report and B1's formatter's.
 
 ``make power-selftest`` feeds the script four bad inputs of
 ``tests/cases``, each of which must fail with its own message::
