@@ -26,3 +26,4 @@ the top, unless the row says otherwise.
    15, "release 1.0: make signoff in one command on a clean checkout of dd45f17, B1's netlists built as steps of their own, partitions' release runs beside the top's layout", "GDS of every level and stepping; SIGNOFF PASS (release) on A0's slice, formatter and top and B1's slice and top; own checks and XOR pass; 48 of 48 steps, 164.4 minutes", "slice +45.7, formatter +96.8, top +92.7, flat +45.0; B1 top +89.9", 0, "slice +9.2, formatter +9.0, top +8.2, flat +8.2 at FF; B1 slice +8.6, top +8.6", 0, "0 (router, DRC)", "137,168 routed in all (every GDS, DEF, netlist and view equal to run 14's)"
    16, "C0 slice: SRAM clock gates (ICGx5) fixed beside their SRAMs before the tree, chains stitched again leaf by leaf after the tree", "GDS and views; SIGNOFF PASS (release, 29 checks); C0's own checks pass", "slice +42.2", 0, "slice +11.1 at FF", 0, "0 (router, DRC)", "23,689 routed in the slice, 746 of them hold cells (A0 1,202); 19.545 mW (A0 24.704)"
    17, "C0 top: chains 14 and 15 stitched again by clock leaf after the tree, each leaf lifted by one cell chosen on the leaf, C0 slices and A0's formatter", "GDS and views; SIGNOFF PASS (release, 30 checks); C0's own checks pass", "top +84.5, flat +36.9", 0, "top +10.7, flat +8.9 at FF", 0, "0 (router, DRC)", "22,949 in the top (A0 27,318), 3,646 of them hold cells; 132,315 routed in all; 107.2 mW with the partitions (A0 127.9)"
+   18, "STATUS bits on core_clk in B1 (RTL patch, bench run, ECO from a patch of its own) and C0; scan_en timed in shift mode at every level, its early and port-net pins behind buffers in B1 (spares, B1's formatter too) and C0 (new cells); B1 laid out again on A0's databases, C0 laid out again", "GDS and views; record runs: B1's slice, formatter and top and C0's slice and top SIGNOFF PASS (the B1 top with 30 checks), A0's three SIGNOFF OPEN on scan_en (A0 errata); own checks pass on B1 and C0", "B1 top +91.2, C0 top +80.7, C0 flat +36.9", 0, "B1 top +8.2, C0 top +9.0, A0 shift -23.7 (open)", 0, "0 (router, DRC)", "131,904 routed for C0 (top 22,530); B1 0 added, moved or removed"
